@@ -1,0 +1,136 @@
+==========================
+Cairngorm-PV design review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it. Each finding below has a failing
+case, and the fix is in the Design plan and the Interface specification. The
+following table keeps the result, with the bench run (``+test=NAME``) or flow
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 8 26 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1 record waits for the segment outcome
+     - A 9,216-byte segment of 64-byte chunks. Chunk 0's record waited for the
+       segment's S2 after beat 287, and 143 waiting records overfilled the
+       queue, whose full flag stalled the input before the last beat.
+     - high
+     - Each chunk is classified against the state its segment read, so no
+       record waits for the segment's end (plan section 5, interface 6.3).
+     - ``long``
+   * - DR-2 unchecked stamp offset moves the state
+     - A single-chunk segment with offset bit 20 flipped recorded a 1 MB gap
+       and misjudged every later segment.
+     - high
+     - Positions come from ``tuser`` and a wrong stamp offset is only an
+       OFFSET error (interface 6.2).
+     - ``corruption``
+   * - DR-3 finished chunk waits for a later beat
+     - A chunk ending in beat k followed by five idle cycles left its verdict
+       at 17 cycles.
+     - medium
+     - The window issues an output once its chunk's bytes are present, and the
+       tail path needs only beat k (plan section 4).
+     - ``boundaries``
+   * - DR-4 registered event ready
+     - With a registered ``evt_ready`` a record taken at cycle t is shown again
+       at t+1, or lost when ready falls.
+     - medium
+     - ``evt_ready`` drives the output buffer's load and pop directly (plan
+       section 7).
+     - ``backpressure``
+   * - DR-5 counter port fully booked by one connection
+     - Back-to-back erroneous 64-byte segments of one connection used every
+       port cycle, so AXI counter reads throttled the input.
+     - medium
+     - The counter write-back register keeps gathering a repeating
+       connection's increments and answers its reads (plan section 6).
+     - ``backpressure``, Murphi pipeline model
+   * - DR-6 segments shorter than 64 bytes
+     - One-beat segments every cycle, all in bank 0, needed two counter port
+       cycles per cycle and a state update with no position.
+     - medium
+     - Short segments make no state update, and their counter updates queue
+       behind a throttle (plan section 6).
+     - ``framing``
+   * - DR-7 clear during traffic and the first segment after it
+     - A sweep started with write-backs in flight kept some increments, and a
+       connection at offset 0x90000000 was a duplicate for 2 GB after it.
+     - medium
+     - A clear waits for a segment boundary and a drained pipeline, and writes
+       a not-seen marker (interface 11 and 6.4).
+     - ``registers``, Murphi stream-order model
+   * - DR-8 port handshakes at the first reset edge
+     - A registered ready accepted a beat at the edge where the logic behind it
+       was reset, and an AXI read in flight at a core reset never got a
+       response.
+     - medium
+     - Ready and valid outputs clear from a two-stage synchronizer ahead of the
+       logic's three-stage one, and outstanding requests get SLVERR (plan
+       section 8.2).
+     - ``resets``
+   * - DR-9 cell ceiling and buffer allowance
+     - The unit estimates left out 3,700 to 8,300 buffers that the approved list
+       forces, and the size ceiling was stated as the ``cells`` setting.
+     - medium
+     - The plan carries about 8,000 buffers and room for five buffers per SRAM
+       input (plan section 12).
+     - first synthesis run record
+   * - DR-10 input path budget overstated
+     - 1000 - 650 ps leaves about 175 ps after the driver, skew, uncertainty,
+       setup and derate, not 290.
+     - low
+     - The input register is at the west edge and ungated, and registers
+       before the rotator's select fan-out (plan section 12).
+     - placement run record
+
+2 Second review
+===============
+
+A second reading of the plan and the requirements gave the cases in the
+following table. Each was worked against the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 8 26 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1 corrupted first stamp sets the base
+     - After a clear, connection 5's first segment had its offset bit 22
+       flipped. The state took the base from that stamp at S2, before the CRC
+       result, and every later chunk failed its offset check.
+     - high
+     - A not-seen connection is initialized only from a chunk 0 with no flag,
+       after its CRC is known (plan section 5.2, interface 6.4).
+     - ``corruption``
+   * - SR-2 core reset in mid-segment
+     - After a core reset after beat 10 of a 640-byte segment, the rest of the
+       segment was taken as a new segment with the old ``tuser`` and set the
+       state 320 bytes off.
+     - medium
+     - After a core reset, segments are discarded until chunk 0 is framed with
+       matching connection and sequence number (plan section 5.3, interface
+       6.5).
+     - ``resets``
+   * - SR-3 no pin skew between the clocks
+     - The two clocks come from separate chip branches. Hold repair left paths
+       between them near zero slack, so 30 ps of skew at the chip broke hold in
+       both modes.
+     - medium
+     - 50 ps of pin skew is added to the uncertainty between the clocks in both
+       modes and allowed in the Integration notes (plan section 8.1).
+     - sign-off timing, both modes

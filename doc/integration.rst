@@ -1,0 +1,86 @@
+================================
+Cairngorm-PV integration notes
+================================
+
+1 Block
+=======
+
+``payload_verifier`` is a flat hard block, placed once per port. Its outline is
+a rectangle about 1.5 times as tall as it is wide. Signals use M1 to M7 and
+every pin is on M4 to M7 at the edge given below. M8 and M9 carry only power,
+and the block's supply pins are its M9 straps (``VDD`` and ``VSS``). The
+hand-off views are the GDS, the abstract LEF, Liberty at the slow (SS) and fast
+(FF) corners, the netlist, SPEF and the SDC of each mode, built by ``make
+views``.
+
+2 Pins
+======
+
+The pins are grouped by edge as the following table shows.
+
+==========  ===================================================================
+Edge        Pins
+==========  ===================================================================
+west        ``s_axis_*``, centred on the middle band
+east        ``evt_*``
+north       ``s_axil_*``, ``axil_clk``, ``axil_rst_n``
+south       ``clk``, ``rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+==========  ===================================================================
+
+3 Clocks
+========
+
+``clk`` runs at 1.0 GHz. ``axil_clk`` runs at 500 MHz and must be divided by
+two from the same source, with every rising edge of ``axil_clk`` on a rising
+edge of ``clk``. The block times the paths between the two clocks as
+synchronous paths. The skew between the ``clk`` and ``axil_clk`` pins must stay
+within 50 ps either way, at every corner and in both modes. The block's
+constraints carry that 50 ps as extra uncertainty between the clocks, so the
+chip's clock tree is free to use it.
+
+4 Port timing
+=============
+
+The block was closed with the external delays in the following table, counted
+from the mean clock arrival at the block's port registers. Every input is
+assumed to be driven by ``BUFx4_ASAP7_75t_R`` and every output to see 5 fF.
+
+==============  =========  ==========  ============================================
+Ports           Clock      Delay       Note
+==============  =========  ==========  ============================================
+``s_axis_*``    ``clk``    650 ps      in and out; no pipeline flop allowed outside
+``evt_*``       ``clk``    450 ps      in and out
+``s_axil_*``    ``axil_clk`` 800 ps    in and out
+scan ports      shift      5.0 ns      in and out, both clocks at 10 ns
+==============  =========  ==========  ============================================
+
+``evt_ready`` drives the output buffer's enables directly and must meet its
+450 ps budget. ``scan_en`` is static in functional mode and must be low there.
+
+5 Resets
+========
+
+Both resets are asynchronous and active low. ``rst_n`` must be low for at
+least 8 ``clk`` cycles and ``axil_rst_n`` for at least 4 ``axil_clk`` cycles,
+with both clocks running. After ``rst_n`` rises the block sweeps its state and
+counters for 256 cycles and keeps ``s_axis_tready`` low until the sweep ends.
+Either reset can be asserted alone. An AXI reset alone leaves verification
+running.
+
+6 Power
+=======
+
+The static drop inside the block stays within 2% of the supply per rail, with
+the block fed at its M9 straps. The chip grid's own drop to those straps adds
+to it, so the chip's budget for the path to the block must leave the block its
+2%. The SRAM powers used in the drop analysis are 2.0 mW per 256x128, 1.2 mW
+per 256x64 and 1.0 mW per 128x64 at full activity. Figures that rest on the
+SRAMs' typical-only views are estimates.
+
+7 Scan
+======
+
+Full scan has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by
+location and balanced to within one flop. Each flop inverts the shifted data.
+Shift runs at 100 MHz with ``scan_en`` high. The reset synchronizers are not on
+the chains. The chain order of a build is in its scan report.

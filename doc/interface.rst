@@ -1,0 +1,468 @@
+=====================================
+Cairngorm-PV interface specification
+=====================================
+
+1 Design
+========
+
+Cairngorm-PV (``payload_verifier``) verifies the received TCP payload of one
+200GbE port. It takes the header parser's payload stream at one 256-bit beat
+per ``clk`` cycle, checks every chunk that the traffic generator wrote (stamp,
+CRC-32C and PRBS-31 pattern), tracks the stream position of each of 1,024
+connections, keeps four error counters per connection and sends one 128-bit
+verdict record per chunk to the capture block. Counters and status are read
+over AXI4-Lite.
+
+This document specifies what is seen at the ports and registers, fully enough
+to verify the block from it. The implementation plan is in the Design plan.
+
+2 Ports
+=======
+
+The ports are listed in the following table. Every input is sampled and every
+output is launched on the rising edge of the clock given.
+
+======================  =====  ==========  ===========================================
+Port                    Dir    Clock       Description
+======================  =====  ==========  ===========================================
+``clk``                 in                 core clock, 1.0 GHz
+``rst_n``               in     async       core reset, active low
+``axil_clk``            in                 register clock, 500 MHz, divided from ``clk``
+``axil_rst_n``          in     async       register reset, active low
+``s_axis_tdata[255:0]`` in     ``clk``     payload data, lane i in bits 8i+7:8i
+``s_axis_tkeep[31:0]``  in     ``clk``     byte enables, read on the last beat only
+``s_axis_tlast``        in     ``clk``     last beat of a segment
+``s_axis_tuser[41:0]``  in     ``clk``     connection index (41:32), sequence number (31:0)
+``s_axis_tvalid``       in     ``clk``     beat valid
+``s_axis_tready``       out    ``clk``     beat accepted when high with ``tvalid``
+``evt_data[127:0]``     out    ``clk``     verdict record (section 7)
+``evt_valid``           out    ``clk``     record valid
+``evt_ready``           in     ``clk``     capture block ready
+``s_axil_aw*``          in     ``axil_clk`` ``awaddr[15:0]``, ``awvalid``; ``awready`` out
+``s_axil_w*``           in     ``axil_clk`` ``wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``; ``wready`` out
+``s_axil_b*``           out    ``axil_clk`` ``bresp[1:0]``, ``bvalid``; ``bready`` in
+``s_axil_ar*``          in     ``axil_clk`` ``araddr[15:0]``, ``arvalid``; ``arready`` out
+``s_axil_r*``           out    ``axil_clk`` ``rdata[31:0]``, ``rresp[1:0]``, ``rvalid``; ``rready`` in
+``scan_en``             in     static      scan shift enable, low in functional mode
+``scan_in[15:0]``       in     ``clk``     scan chain inputs
+``scan_out[15:0]``      out    ``clk``     scan chain outputs
+======================  =====  ==========  ===========================================
+
+Both stream interfaces follow the AXI4-Stream valid and ready rules. A beat
+(or record) is transferred at a rising edge where valid and ready are both
+high. ``s_axis_tready`` never depends on ``s_axis_tvalid`` in the same cycle.
+``evt_data`` never changes while ``evt_valid`` is high and ``evt_ready`` is
+low.
+
+3 Clocks and resets
+===================
+
+3.1 Clocks
+----------
+
+``clk`` has a period of 1.0 ns. ``axil_clk`` has a period of 2.0 ns and is
+divided by two from ``clk`` in the chip's clock controller, so that every
+rising edge of ``axil_clk`` coincides with a rising edge of ``clk``. Transfers
+between the two domains are synchronous and need no synchronizer. The skew
+allowed between the two clock pins is given in the Integration notes.
+
+3.2 Resets
+----------
+
+Both resets are asynchronous at the pins and are synchronized inside the
+block. Their effects are listed in the following table.
+
+==============  ============================================================
+Reset           Effect
+==============  ============================================================
+``rst_n``       The ``clk`` domain is reset. Beats, records and counter
+                updates in flight are lost. After reset, state and counters
+                are swept (section 11), the block enters resync (section 6.5)
+                and the record number restarts at 0. AXI accesses of core
+                registers during the reset and the sweep are answered with
+                SLVERR.
+``axil_rst_n``  The AXI4-Lite slave is reset. Outstanding AXI transactions
+                are dropped with no response. Verification, records, state,
+                counters and the configuration in the ``clk`` domain are not
+                affected.
+==============  ============================================================
+
+The following table gives the minimum reset lengths and the port timing
+around each reset. The minimum length covers the three synchronizer stages of
+the domain and the longest transfer between the clocks (one ``axil_clk``
+cycle, two ``clk`` cycles), with one cycle of margin.
+
+==============================================  ===========================
+Item                                            Value
+==============================================  ===========================
+``rst_n`` low, minimum                          8 ``clk`` cycles
+``axil_rst_n`` low, minimum                     4 ``axil_clk`` cycles
+``s_axis_tready`` low, from                     2nd ``clk`` edge after ``rst_n`` falls
+``evt_valid`` low, from                         2nd ``clk`` edge after ``rst_n`` falls
+``s_axis_tready`` high again, at most           300 ``clk`` cycles after ``rst_n`` rises
+AXI ready outputs low, from                     2nd ``axil_clk`` edge after ``axil_rst_n`` falls
+AXI ready outputs able to rise, at most         4 ``axil_clk`` cycles after ``axil_rst_n`` rises
+==============================================  ===========================
+
+No port accepts a transfer at an edge where the logic behind it is in reset.
+A beat accepted before ``s_axis_tready`` falls may be lost without a record. An
+AXI request that is outstanding in the ``clk`` domain when ``rst_n`` falls is
+answered with SLVERR. An AXI request accepted in the first cycle after either
+reset ends gets exactly one response.
+
+4 Payload stream
+================
+
+4.1 Segments
+------------
+
+A segment is the run of beats up to and including the beat with
+``s_axis_tlast``. It starts in lane 0 of a fresh beat. Every beat but the last
+is full, and the last beat's ``tkeep`` is contiguous from lane 0 and not zero.
+``tkeep`` is read on the last beat only. ``tuser`` is sampled on the first
+beat only. The segment length L is 32 times the number of beats before the
+last, plus the number of ones in the last beat's ``tkeep``. Segments are at
+most 9,216 bytes long.
+
+4.2 Chunks and stamps
+---------------------
+
+A segment carries whole chunks of 64 to 512 bytes. Chunk 0 starts at segment
+byte 0, and each following chunk starts where the previous one ends. Segment
+byte q of a chunk is called its position. Each chunk opens with a 16-byte
+stamp of four little-endian 32-bit words, as the following table shows.
+
+=======  =========================================================================
+Bytes    Field
+=======  =========================================================================
+0 to 3   magic ``0xA5C`` in bits 31:20, chunk length in bytes in bits 19:10,
+         connection ID in bits 9:0
+4 to 7   stream offset of the chunk's first byte
+8 to 11  sequence number of the chunk's first byte
+12 to 15 CRC-32C of the chunk
+=======  =========================================================================
+
+The CRC is CRC-32C (Castagnoli, reflected polynomial ``0x82F63B78``, initial
+value and final exclusive-OR ``0xFFFFFFFF``, each byte taken least significant
+bit first, as in iSCSI) over the whole chunk in stream order, with bytes 12 to
+15 taken as zero. The check value of the ASCII string ``123456789`` is
+``0xE3069283``.
+
+4.3 Pattern
+-----------
+
+Chunk bytes 16 onwards carry a PRBS-31 pattern (x^31 + x^28 + 1). Its bit
+sequence b(n) starts with the 31 seed bits, b(n) = seed bit n for n = 0 to
+30, and continues with b(n) = b(n-31) XOR b(n-28). Pattern byte k, which is
+chunk byte 16 + k, holds b(8k + i) in bit i. The seed is bits 30:0 of the
+chunk's sequence number. A seed of zero is replaced by ``0x7FFFFFFF``.
+
+The block seeds its pattern check from the expected sequence number of the
+chunk (the segment's ``tuser`` sequence number plus the chunk's position), not
+from the stamp, so a corrupted stamp does not hide the pattern's state.
+
+5 Chunk checks
+==============
+
+5.1 Framing
+-----------
+
+Chunks are found in order from position 0. At each chunk start q, the
+following rules apply in this order.
+
+1. A segment shorter than 64 bytes is a framing error as a whole. It gives one
+   record with the SHORT flag, covering the segment, and no chunk is parsed.
+2. If fewer than 16 bytes remain (L - q < 16), the rest of the segment gives
+   one unframed record with the FIT flag.
+3. If the stamp's magic is not ``0xA5C`` or its length is outside 64 to 512,
+   framing is lost. The rest of the segment (bytes q to L - 1) gives one
+   unframed record with the MAGIC or LENGTH flag, or both.
+4. Otherwise the chunk has the stamp's length. If it does not fit (q + length >
+   L) it is truncated at the segment's end, gets the FIT flag and is the last
+   chunk. Otherwise the next chunk starts at q + length.
+
+5.2 Checks on a framed chunk
+----------------------------
+
+The following table lists the checks on a framed chunk and the flag that each
+sets in its record.
+
+==========  ==================================================================
+Flag        Set when
+==========  ==================================================================
+CONN        the stamp's connection ID differs from ``tuser`` bits 41:32
+SEQ         the stamp's sequence number differs from ``tuser`` bits 31:0 plus q
+OFFSET      the stamp's offset differs from the expected offset (section 6.3)
+CRC         the CRC over the chunk differs from the stamp's CRC; not checked
+            (clear) on a truncated chunk
+PATTERN     any pattern byte present differs from the expected pattern
+==========  ==================================================================
+
+All arithmetic on offsets and sequence numbers is modulo 2^32. The first bad
+byte is the chunk byte index (16 to 511) of the lowest pattern byte that
+differs. It is reported when PATTERN is set and is 0 otherwise. Unframed and
+SHORT records have no CONN, SEQ, OFFSET, CRC or PATTERN check.
+
+6 Connection state
+==================
+
+6.1 State
+---------
+
+Each connection has four 32-bit fields: E, the stream offset of the next
+expected byte; H, the highest end offset received; R, the start of one
+out-of-order range; and S, the sequence number of byte E. R = E means that no
+range is held, and a range always lies beyond E (E < R < H). H = E with R
+different from E marks a connection that has not been seen since the last
+clear. A clear writes E = 0, H = 0, R = 1, S = 0 into every connection.
+
+All comparisons are serial-number comparisons: a < b when (a - b) modulo 2^32
+is at least 2^31.
+
+6.2 Segment position
+--------------------
+
+Positions come from ``tuser``, which payload corruption cannot reach. A segment
+of a seen connection starts at P = E + (sequence number - S) and ends at Q = P
++ L. Each segment of a seen connection of 64 bytes or more updates the state
+by the following rules, in the order in which the segments were accepted.
+
+=====================================  ==========================================
+Case                                   Update
+=====================================  ==========================================
+Q <= E                                 none (duplicate)
+P <= E < Q, no range                   E = Q, S = sequence number + L, R = H = Q
+P <= E < Q, range, R > Q               E = Q, S = sequence number + L
+P <= E < Q, range, R <= Q              E = max(Q, H), S = sequence number + L +
+                                       (E - Q), R = H = E
+P > E, no range                        R = P, H = Q
+P > E, range, P <= H and Q >= R        R = min(R, P), H = max(H, Q)
+P > E, range, Q < R                    R = P, H = Q
+P > E, range, P > H                    none (only one range is held)
+=====================================  ==========================================
+
+A segment shorter than 64 bytes makes no update. A segment of a connection
+that was not seen makes no update by these rules (section 6.4).
+
+6.3 Chunk classification
+------------------------
+
+Every framed chunk is classified when its stamp is parsed, against the state
+that its segment saw. For a seen connection the chunk covers c = P + q to e =
+c + length, where length is the stamp's length, and its class is the first of
+the following that applies.
+
+=========  =====  ===========================
+Class      Code   Condition
+=========  =====  ===========================
+duplicate  2      e <= E
+overlap    3      c < E
+gap        1      P > E
+in order   0      otherwise
+=========  =====  ===========================
+
+The expected offset of the chunk is c, and the OFFSET flag is set when the
+stamp's offset differs from it. Unframed and SHORT records have class 7.
+
+6.4 Connections not seen since a clear
+--------------------------------------
+
+A segment of a connection that was not seen has every framed chunk in class
+first (code 4). Chunk 0's stamp offset is taken as the segment's base and is
+not checked, and every later chunk of the segment is checked against that base
+plus its position.
+
+When chunk 0 of such a segment has no flag at all, the segment initializes the
+state after its last record is built: E = chunk 0's offset + L, S = sequence
+number + L, H = R = E. A segment whose chunk 0 has any flag leaves the
+connection not seen, so a corrupted first stamp never sets the state. The
+initialization is written some cycles after the segment's last beat. A
+following segment of the same connection may therefore also find the
+connection not seen, in which case its chunks are in class first and it
+initializes the state again from its own position. A segment whose first beat
+is accepted 32 or more cycles after the initializing segment's last beat
+always sees the initialized state. Class first counts no gap or duplicate.
+
+6.5 Resync after a core reset
+-----------------------------
+
+The parser beyond the block may still be in mid-segment when the core reset
+ends. After the sweep that follows a core reset, the block is in resync until
+it accepts a segment whose chunk 0 is framed and has no MAGIC, LENGTH, CONN or
+SEQ flag. Every segment that fails this test while in resync is discarded: it
+gives no record, counts nothing and makes no state access. STATUS.RESYNC shows
+the mode. A clear does not enter resync.
+
+7 Verdict records
+=================
+
+7.1 Format
+----------
+
+Every chunk, unframed remainder and short segment gives one 128-bit record on
+``evt_data``, with the fields given in the following table.
+
+=========  ============  ========================================================
+Bits       Field         Contents
+=========  ============  ========================================================
+31:0       sequence      ``tuser`` sequence number plus q, the sequence number of
+                         the record's first byte
+63:32      offset        the stamp's offset as received; 0 in unframed and SHORT
+                         records
+73:64      connection    ``tuser`` bits 41:32
+87:74      length        the stamp's length for a framed chunk; the bytes covered
+                         (L - q) for an unframed or SHORT record
+90:88      class         section 6.3
+91         MAGIC         magic differs from ``0xA5C``
+92         LENGTH        length field outside 64 to 512
+93         FIT           chunk or stamp not whole in the segment
+94         SHORT         segment shorter than 64 bytes
+95         CONN          section 5.2
+96         SEQ           section 5.2
+97         OFFSET        section 5.2
+98         CRC           section 5.2
+99         PATTERN       section 5.2
+109:100    first bad     section 5.2
+111:110    reserved      0
+127:112    number        record number, 0 for the first record after a core reset,
+                         counting by one and wrapping at 2^16
+=========  ============  ========================================================
+
+7.2 Order and latency
+---------------------
+
+Records leave in stream order and none is lost or repeated. A record's last
+beat is the beat holding its last byte (for unframed and SHORT records, the
+segment's last beat). With the event queue empty and ``evt_ready`` high, the
+record is on ``evt_data`` with ``evt_valid`` high at most 16 ``clk`` cycles
+after the rising edge at which its last beat was accepted, counting that edge
+as cycle 0. This holds whatever follows the last beat, whether the next beat
+of the segment, a new segment, or idle cycles.
+
+8 Counters
+==========
+
+Each connection has four 16-bit counters that saturate at ``0xFFFF``. Each
+record adds to them as the following table shows, and a core reset or a clear
+sets them to 0.
+
+==========  ===========  ===================================================
+Counter     Register     Adds one for each record with
+==========  ===========  ===================================================
+gap         word 0 low   class gap
+duplicate   word 0 high  class duplicate or overlap
+corruption  word 1 low   CRC or PATTERN
+stamp       word 1 high  MAGIC, LENGTH, FIT, SHORT, CONN, SEQ or OFFSET
+==========  ===========  ===================================================
+
+A segment's increments are applied together after its last record. After the
+stream has been idle for 64 cycles, a counter read returns exactly the count
+of every record delivered since the last clear or core reset, saturated.
+During traffic a read returns a count that includes at least every record
+delivered 64 or more cycles before the read's AR handshake, and no record of a
+segment whose first beat was accepted after ``rvalid`` rose.
+
+9 Registers
+===========
+
+9.1 Map
+-------
+
+The registers are 32 bits wide at word-aligned byte addresses, as the
+following table shows. Address bits 1:0 are ignored.
+
+=================  ==========  ======  ==================================================
+Address            Name        Access  Contents
+=================  ==========  ======  ==================================================
+``0x0000``         ID          RO      ``0x43505601``
+``0x0004``         CONTROL     RW      bit 0 CLEAR: write 1 to clear state and counters;
+                                       reads 1 until the clear has finished
+``0x0008``         STATUS      RO      bit 0 CLEARING (a clear is pending or running),
+                                       bit 1 RESYNC (section 6.5)
+``0x000C``         RECORDS     RO      records sent since the core reset, wrapping
+``0x0010``         SEGMENTS    RO      segments accepted since the core reset, wrapping
+``0x1000 + 8n``    COUNT0(n)   RO      connection n: duplicate (31:16), gap (15:0)
+``0x1004 + 8n``    COUNT1(n)   RO      connection n: stamp (31:16), corruption (15:0)
+=================  ==========  ======  ==================================================
+
+Connection n runs from 0 to 1,023, so the counters fill ``0x1000`` to
+``0x2FFF``. Unused bits read 0. Writes to read-only registers are ignored
+with OKAY. A read of an unmapped address returns 0 with DECERR, and a write to
+one is ignored with DECERR. A write to CONTROL takes bit 0 only when
+``wstrb[0]`` is high.
+
+9.2 Responses
+-------------
+
+The slave accepts one read and one write at a time. The address and data of a
+write may arrive in either order. A read and a write in progress together are
+independent, and a read of CONTROL during a write to it may return either
+value. The following table lists the responses.
+
+=========================================================  =================
+Access                                                     Response
+=========================================================  =================
+ID, at any time                                            OKAY
+core register, in core reset or its sweep                  SLVERR
+counter, from a CLEAR write until the clear has finished   SLVERR
+core register, outstanding when ``rst_n`` falls            SLVERR
+any other mapped access                                    OKAY
+=========================================================  =================
+
+10 Flow control and throughput
+==============================
+
+``s_axis_tready`` is low in core reset, during a sweep, and from the segment
+boundary at which a clear is taken until the clear has finished. It is also
+lowered, ahead of any loss, when the event queue (128 records) is nearly full,
+and when the counter update queue is nearly full. The second case can only
+arise from sustained errors on several connections of one counter bank
+(connection index bits 1:0 equal) in segments that come faster than one
+every four cycles, or from sustained segments shorter than 64 bytes. Under
+every other traffic, with ``evt_ready`` high, ``s_axis_tready`` stays high and
+the block accepts one beat per cycle (256 Gb/s at 1.0 GHz), including
+back-to-back segments of one connection at the minimum size.
+
+11 Clear and sweep
+==================
+
+A sweep writes the not-seen marker into the state of every connection and 0
+into every counter. It takes 256 cycles and follows every core reset.
+
+Writing 1 to CONTROL.CLEAR starts a clear. The clear is taken at the next
+segment boundary: ``s_axis_tready`` falls after the current segment's last beat
+(at once if no segment is in progress). The block then waits until every
+record, state update and counter update of the segments already accepted has
+been completed, sweeps, and raises ``s_axis_tready`` again. Every record of a
+segment accepted before the clear is delivered. A CLEAR written while a clear
+is running is ignored.
+
+12 Requests that meet
+=====================
+
+The outcome where two requests meet on one resource is given in the following
+table.
+
+==============================================  ===============================================
+Requests                                        Outcome
+==============================================  ===============================================
+back-to-back segments of one connection         each sees the state after all earlier segments
+                                                (section 6.2), with no stall
+counter read and updates of its connection      section 8 bounds the value; the read always
+                                                completes
+clear and traffic                               section 11
+core reset and an AXI request in flight         SLVERR (section 9.2)
+AXI reset and a counter read in flight          the read is dropped, the counters are not changed
+initialization and the next segment             either may come first (section 6.4)
+read and write of CONTROL together              either order
+==============================================  ===============================================
+
+13 Scan
+=======
+
+``scan_en`` is low in functional mode. With ``scan_en`` high, every flip-flop
+but the reset synchronizers shifts along one of 16 chains from ``scan_in[i]``
+to ``scan_out[i]``, clock gates pass the clock, and the SRAMs are disabled.
+Chains are stitched by location after placement, so their order is given by
+the layout's scan report, not here. Each chain inverts the data at every
+flip-flop.

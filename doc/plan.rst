@@ -1,0 +1,268 @@
+=========================
+Cairngorm-PV design plan
+=========================
+
+1 Design
+========
+
+Cairngorm-PV (``payload_verifier``) is the receive payload verifier of one
+200GbE port. It is a flat ASAP7 block closed at 1.0 GHz at the SS corner
+(0.63 V, 100 C) on the approved cell list, with about 46,000 instances and ten
+SRAM macros. Its behaviour at the ports and registers is given in the
+Interface specification. This plan gives the units, the pipeline, the
+memories, the clocks, the floorplan and the budgets that the implementation
+follows.
+
+2 Units
+=======
+
+The block contains the units listed in the following table. The chunk
+datapath groups the six units that handle payload bytes, so that the boundary
+between the payload path and the state and record logic is one port list.
+Cell counts are the first synthesis figures (section 12).
+
+=====================  ===================  ================================================
+Instance               Module               Function
+=====================  ===================  ================================================
+``u_datapath``         ``chunk_datapath``   payload path, the six units below
+``  u_ingress``        ``payload_ingress``  input register, segment framing, ``tready``
+``  u_window``         ``beat_window``      two-beat window, chunk phase, output issue
+``  u_rotator``        ``byte_rotator``     crossbar of ``XBAR_BYTES`` lanes, tail path
+``  u_stamp``          ``stamp_checker``    stamp fields, framing, chunk boundaries
+``  u_crc``            ``crc32c_engine``    256-bit CRC-32C, two contexts, partial beats
+``  u_pattern``        ``pattern_checker``  two PRBS-31 contexts, first bad byte
+``u_state``            ``connection_state`` four 256x128 banks, S2 update, write-back,
+                                            bypass, initialization, sweep and clear
+``u_counters``         ``counter_bank``     four 256x64 banks, read-modify-write, reads
+``u_verdict``          ``verdict_builder``  class, OFFSET check, record, increments
+``u_events``           ``event_queue``      two 128x64 1R1W banks, output buffer
+``u_regs``             ``axil_registers``   AXI4-Lite slave, registers, transfers to ``clk``
+=====================  ===================  ================================================
+
+SRAMs, clock gates and reset synchronizers are used only through the wrappers
+``sram_256x128``, ``sram_256x64``, ``regfile_128x64``, ``clock_gate`` and
+``reset_sync``. The macros are ``fakeram_256x128`` (16.72 x 84 um),
+``fakeram_256x64`` (16.72 x 42 um) and ``fakeregfile_128x64`` (8.36 x 33.6
+um). They have typical Liberty only and all pins on one vertical edge on M4.
+Their shipped Verilog models are unusable, so the project's own models are in
+``rtl/sim``.
+
+3 Pipeline and verdict latency
+==============================
+
+The following table gives the stages of a record from the cycle in which its
+last beat is accepted (cycle 0), with the capture block ready and the queue
+empty. The interface limit is 16 cycles.
+
+=========  ==============================================================
+Cycle      Stage
+=========  ==============================================================
+1          input register
+2          window
+3          rotator output register, stamp fields
+4 to 5     CRC tree and pattern compare, two stages each
+6 to 7     partial-beat CRC correction, CRC compare, first bad byte
+8 to 10    report to the control side (at most cycle 10)
+11         record built (class, OFFSET, number)
+12         queue write, or bypass when the queue is empty
+13 to 14   output buffer, ``evt_valid`` at the port
+=========  ==============================================================
+
+The datapath owns cycles 1 to 10 and the control side cycles 11 to 16, so
+either side can add a stage without crossing the limit.
+
+4 Chunk datapath
+================
+
+Every chunk is at least two beats long, so one beat holds at most one chunk end
+and one chunk start. The window holds beats k and k+1, so a stamp that
+straddles two beats is whole. It issues an output as soon as the bytes that its
+chunk needs are present, so a chunk whose last bytes lie in beat k never waits
+for beat k+1.
+
+With ``XBAR_BYTES = 32`` the rotator outputs stream bytes [32k + p, 32k + p +
+32) for the current chunk's phase p, so the stamp lands in lanes 0 to 15 and
+pattern bytes compare aligned. When a new chunk starts at lane b of beat k
+while the old chunk of phase a < b still owns lanes [a, b), both need window k
+in the same cycle, so the old chunk's tail takes a tail path (at most 31 bytes
+of beat k, rotated by a). The CRC engine and the pattern checker each keep two
+contexts, one for the ending chunk and one for the starting chunk, used by
+chunk parity, and each context handles a partial last beat.
+
+With ``XBAR_BYTES = 16`` the rotator brings only the stamp to lane 0, and both
+contexts work in input lane order with the pattern state rewound and the CRC
+masked by the lane phase. Both values elaborate and were counted at the first
+synthesis.
+
+The next chunk's start follows from the current stamp's length. The stamp is in
+the rotator output register two beats before the next chunk can start, which
+leaves a cycle for the position adder ahead of the select register.
+
+5 Connection state loop
+=======================
+
+5.1 Schedule
+------------
+
+Bank ``conn[1:0]`` at address ``conn[9:2]`` holds a connection's 128-bit
+state. A segment whose first beat is in the input register in cycle c0 issues
+its read in c0. The read data is registered in c0+1, before any logic, because
+the macro gives it 218 ps after the clock at the typical corner (240 ps with
+the 10% derate of a typical-only view). S2 runs in cLast+1, at least c0+2, with
+one whole cycle of update logic, and its result goes to a write-back register
+that is written in the bank's next free cycle.
+
+A segment that reads is at least two beats long, so reads of one bank come at
+most every other cycle and a write waits at most one cycle. The next segment
+of the same connection can read before that write lands. Its S2 then takes the
+state from the write-back register, or from the previous S2 output, when the
+connection matches. The loop closes in two beats and never stalls.
+
+5.2 Connections not seen
+------------------------
+
+A connection not seen since a clear has no base offset, because ``tuser``
+carries only the sequence number. The base is taken from chunk 0's stamp only
+when that chunk has no flag at all, which needs its CRC. The initialization
+therefore goes through a queue of four entries that is written in free port
+cycles, after the segment's last record. It is not bypassed, and a full queue
+drops it, because a connection that stays not seen is initialized again by
+its next segment. A corrupted first stamp can therefore never set the state.
+
+5.3 Resync
+----------
+
+After a core reset the parser beyond the block may be in mid-segment, so its
+next beat can be taken as a first beat with the old ``tuser``. Until a segment
+arrives whose chunk 0 is framed with matching connection and sequence number,
+segments are discarded with no record, count or state access.
+
+6 Counters and register readout
+===============================
+
+Each connection has four 16-bit saturating counters in one 64-bit word of
+bank ``conn[1:0]``. A segment's increments are gathered until its last record
+and sent as one update. The counter write-back register holds the latest
+connection's counters and keeps adding its increments while its segments
+repeat, so sustained errors on one connection take no port cycles. It is
+written on a change of connection or in a free cycle. AXI reads of that
+connection are answered from the register. Other reads take the first free
+port cycle, or preempt the updater after waiting 4 cycles.
+
+Updates that find no free port cycle wait in a queue of eight. When it holds
+six, ``s_axis_tready`` is lowered until it holds two. A miss on the write-back
+register costs two port cycles (write back, read), so one bank serves one
+update every four cycles at worst, and the queue only fills under sustained
+errors on several connections of one bank or sustained short segments.
+
+7 Event queue and flow control
+==============================
+
+Records go into a 128-entry queue of two 1R1W banks (low and high halves) and
+then a two-entry output buffer that drives ``evt_data`` and ``evt_valid`` from
+registers. ``evt_ready`` enables the output buffer's load and pop directly,
+because a registered copy would be a cycle late and repeat or lose a record.
+Its 450 ps input budget leaves about 500 ps for that fan-out. The queue is
+bypassed when empty. ``s_axis_tready`` is lowered when the free entries fall to
+the number of records that the pipeline can still deliver (at most two per
+beat in flight, over the 14 stages from the input register to the queue).
+
+8 Clocks and resets
+===================
+
+8.1 Clocks
+----------
+
+``clk`` is 1.0 ns. ``axil_clk`` is 2.0 ns, divided from ``clk`` by two in the
+chip's clock controller, with its rising edges on alternate rising edges of
+``clk``. The constraints relate the two clocks, so transfers between them are
+timed synchronous paths with no synchronizer, and each transfer holds its
+signals for a whole ``axil_clk`` cycle.
+
+The two clocks reach the block on separate chip-level branches, one of them
+through the divider. The constraints add 50 ps of pin skew to the setup and
+hold uncertainty between the two clocks, in both modes, and the Integration
+notes allow 50 ps either way. Without it, hold repair leaves some paths
+between the clocks near zero slack, and any skew at the chip would break them.
+
+8.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``axil_rst_n`` the ``axil_clk``
+domain. Both are asynchronous at the pins. The logic uses synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. Each reset has two
+``reset_sync`` chains. The two-stage chain forces the port ready and valid
+outputs low, and the three-stage chain resets the logic, so no port accepts a
+transfer at an edge where the logic behind it is in reset.
+
+The minimum reset length is three synchronizer stages, plus the longest
+transfer between the clocks (one ``axil_clk`` cycle, two ``clk`` cycles), plus
+one cycle of margin, rounded up: 8 ``clk`` cycles for ``rst_n`` and 4
+``axil_clk`` cycles for ``axil_rst_n``.
+
+9 Modes and scan
+================
+
+The modes are ``func`` (both clocks at their functional periods) and ``shift``
+(both clocks at 10 ns, ``scan_en`` high). Full scan uses 16 chains. Flops are
+swapped to ``SDFH`` cells after the floorplan and stitched by location after
+the first global placement, with chains balanced to within one flop. ``SDFH``
+has only QN, so chains invert. Stand-alone latches are off the approved list,
+so there are no lockup latches, and a chain that changes clock domain is
+closed for hold in shift mode. The SRAM wrappers block chip enables while
+``scan_en`` is high, and the reset synchronizer flops stay off the chains.
+Clock gating uses ``ICG`` cells behind ``clock_gate``, with ``scan_en`` on the
+test enable, on every register group that has a load enable, except the input
+register.
+
+10 Floorplan
+============
+
+The data flows from west to east through a middle band, with the state SRAMs
+below it and the counter SRAMs above it, as the following table shows.
+
+=========================  ======================================================
+Region                     Contents
+=========================  ======================================================
+west edge, middle band     ``s_axis_`` pins and the input register
+middle band                window, rotator, stamp checker, CRC engine, pattern
+                           checker, verdict builder, west to east
+south band                 the four 256x128 state SRAMs in a row as two facing
+                           pairs (MY beside R0), the state updater between them
+north band                 the four 256x64 counter SRAMs as two facing pairs,
+                           counter updater and AXI4-Lite block by the north pins
+east edge, middle band     the two 128x64 event queue banks with pins facing
+                           west, output buffer beside the ``evt_`` pins
+=========================  ======================================================
+
+The core is about 1.5 times as tall as it is wide and is sized from the first
+synthesis for 48% utilization, counting cells, taps and macros. Macros sit
+flush with the core edge or at least 14 um from it, so that no short row loses
+its taps. Signals use M1 to M7, and M8 and M9 carry only power.
+
+11 Power grid
+=============
+
+The grid has followpins on M1 and M2, straps on M5 and M6 as the platform has
+them, and M7, M8 and M9 straps up to the block's power pins, which are the M9
+straps. Macro grids reach each SRAM's M4 supply pins. The SRAM powers for the
+drop analysis are 2.0 mW per 256x128, 1.2 mW per 256x64 and 1.0 mW per
+128x64. The static drop must stay within 2% per rail.
+
+12 Budgets
+==========
+
+An input arrives 650 ps after the clock, which leaves 350 ps for the input
+buffer, hold buffers, the wire to the first flop, skew, uncertainty (30 ps),
+setup and derate, about 175 ps of it for wire and buffers. So the input
+register stands at the west edge, is not clock gated (its enable would arrive
+with the data), and drives the rotator's selects only through a second
+register.
+
+The cell count is 46,000 planned, of which about 8,000 are buffers that the
+approved list forces: hold buffers on the 1,136 SRAM inputs (each needs about
+58 ps of hold, and BUFx2 is the smallest delay cell left), port buffers, scan
+shift hold buffers and the clock trees. The SRAM pin channels leave room for
+about five buffers per input. The sign-off size check allows 1.5 times the
+planned count of 92,000 set in the limits. SLVT cells stay at or below 25% of
+instances.
