@@ -134,3 +134,91 @@ following table. Each was worked against the design as built.
      - 50 ps of pin skew is added to the uncertainty between the clocks in both
        modes and allowed in the Integration notes (plan section 8.1).
      - sign-off timing, both modes
+
+3 Review of the revised plan
+============================
+
+The revisions above (first-segment initialization, resync, the update table)
+were reviewed again in the same way, from the requirements, the plan and the
+Interface specification. The following table gives the findings and their
+fixes, all of which are in the current documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 8 26 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1 late initialization behind the stream
+     - Back-to-back 64-byte segments of a new connection. The first
+       initialization, queued until chunk 0's CRC, landed after later
+       segments had read, so they were gaps, and the queue dropped the rest.
+       E never caught up.
+     - high
+     - The first eligible segment initializes in S2, in acceptance order,
+       through the write-back register and bypass. The base stays unconfirmed
+       until a second stamp agrees (interface 6.4).
+     - ``ordering``, ``corruption``
+   * - RR-2 initialization never written
+     - A busy bank left no free cycle for a queued initialization, against a
+       32-cycle promise.
+     - medium
+     - The queue and the promise are gone with RR-1.
+     - ``ordering``
+   * - RR-3 stale bypass across a clear
+     - After a clear, a counter read of the connection in the counter
+       write-back register returned its old count, and the next segment took
+       its pre-clear state from the state write-back register.
+     - medium
+     - A sweep clears the valid bits of both write-back registers (plan 5.2).
+     - ``registers``
+   * - RR-4 counter queue overflow before the throttle acts
+     - One-beat segments cycling over three connections of one counter bank
+       put about twelve updates in flight when the queue reached its threshold
+       of six in eight.
+     - high
+     - The throttle reserves an entry for every segment in flight between the
+       input register and the record stage.
+     - ``framing``
+   * - RR-5 counter bound against increments applied per segment
+     - A read during a long segment was required to include the record of its
+       chunk 0, which is applied only after the segment's last record.
+     - medium
+     - The bounds count whole segments and records built (interface 8).
+     - ``workload``, ``backpressure``
+   * - RR-6 range beyond 2^31 bytes
+     - A hole never filled let H grow until Q - E reached 2^31, after which
+       every segment was a duplicate.
+     - low
+     - A segment 2^30 or more beyond E gives up the hole (interface 6.2, first
+       row).
+     - ``ordering``
+   * - RR-7 table rows overlap at 2^31
+     - At a distance of exactly 2^31 both orders held and two rows applied.
+     - low
+     - Distances are signed, from -2^31, and the first row that applies wins.
+     - ``ordering``
+   * - RR-8 ready released with the logic still in reset
+     - The two synchronizer chains can resolve one edge apart at release, so
+       a ready derived from logic state could rise while the logic was still
+       reset.
+     - low
+     - Ready and valid flops are also held by the logic reset, and the
+       two-stage chain only forces them low.
+     - ``resets``
+   * - RR-9 AXI reset length
+     - Three stages, one ``axil_clk`` transfer and a cycle of margin make five
+       cycles, not four.
+     - low
+     - The minimum is 5 ``axil_clk`` cycles (interface 3.2).
+     - ``resets``
+   * - RR-10 outcomes not specified
+     - A counter read against a CLEAR write, a CLEAR at an AXI reset, the core
+       reset cut-off, response valids at an AXI reset, and SEGMENTS and CLEAR
+       during resync had no stated outcome.
+     - low
+     - Each is stated (interface 3.2, 6.5 and 9.2).
+     - ``registers``, ``resets``

@@ -90,25 +90,28 @@ Reset           Effect
 The following table gives the minimum reset lengths and the port timing
 around each reset. The minimum length covers the three synchronizer stages of
 the domain and the longest transfer between the clocks (one ``axil_clk``
-cycle, two ``clk`` cycles), with one cycle of margin.
+cycle, two ``clk`` cycles), with one cycle of margin. An edge count starts at
+the first rising edge after the reset pin falls, which the synchronizer may
+miss when the fall is close to it.
 
 ==============================================  ===========================
 Item                                            Value
 ==============================================  ===========================
 ``rst_n`` low, minimum                          8 ``clk`` cycles
-``axil_rst_n`` low, minimum                     4 ``axil_clk`` cycles
-``s_axis_tready`` low, from                     2nd ``clk`` edge after ``rst_n`` falls
-``evt_valid`` low, from                         2nd ``clk`` edge after ``rst_n`` falls
+``axil_rst_n`` low, minimum                     5 ``axil_clk`` cycles
+``s_axis_tready`` low, from                     3rd ``clk`` edge after ``rst_n`` falls
+``evt_valid`` low, from                         3rd ``clk`` edge after ``rst_n`` falls
 ``s_axis_tready`` high again, at most           300 ``clk`` cycles after ``rst_n`` rises
-AXI ready outputs low, from                     2nd ``axil_clk`` edge after ``axil_rst_n`` falls
-AXI ready outputs able to rise, at most         4 ``axil_clk`` cycles after ``axil_rst_n`` rises
+AXI ready and valid outputs low, from           3rd ``axil_clk`` edge after ``axil_rst_n`` falls
+AXI ready outputs able to rise, at most         5 ``axil_clk`` cycles after ``axil_rst_n`` rises
 ==============================================  ===========================
 
 No port accepts a transfer at an edge where the logic behind it is in reset.
 A beat accepted before ``s_axis_tready`` falls may be lost without a record. An
 AXI request that is outstanding in the ``clk`` domain when ``rst_n`` falls is
-answered with SLVERR. An AXI request accepted in the first cycle after either
-reset ends gets exactly one response.
+answered with SLVERR. A core register read accepted within 3 ``clk`` cycles
+after ``rst_n`` falls may be answered with OKAY or SLVERR. An AXI request
+accepted in the first cycle after either reset ends gets exactly one response.
 
 4 Payload stream
 ================
@@ -223,26 +226,32 @@ is at least 2^31.
 --------------------
 
 Positions come from ``tuser``, which payload corruption cannot reach. A segment
-of a seen connection starts at P = E + (sequence number - S) and ends at Q = P
-+ L. Each segment of a seen connection of 64 bytes or more updates the state
-by the following rules, in the order in which the segments were accepted.
+of a seen connection starts at P = E + d and ends at Q = P + L, where d =
+(sequence number - S) modulo 2^32 is taken as a signed distance (-2^31 to
+2^31 - 1). Each segment of a seen connection of 64 bytes or more updates the
+state by the first row of the following table that applies, in the order in
+which the segments were accepted.
 
 =====================================  ==========================================
 Case                                   Update
 =====================================  ==========================================
-Q <= E                                 none (duplicate)
-P <= E < Q, no range                   E = Q, S = sequence number + L, R = H = Q
-P <= E < Q, range, R > Q               E = Q, S = sequence number + L
-P <= E < Q, range, R <= Q              E = max(Q, H), S = sequence number + L +
+d >= 2^30 (far ahead)                  E = Q, S = sequence number + L, R = H = Q
+d + L <= 0 (Q <= E)                    none (duplicate)
+d <= 0, no range                       E = Q, S = sequence number + L, R = H = Q
+d <= 0, range, R > Q                   E = Q, S = sequence number + L
+d <= 0, range, R <= Q                  E = max(Q, H), S = sequence number + L +
                                        (E - Q), R = H = E
-P > E, no range                        R = P, H = Q
-P > E, range, P <= H and Q >= R        R = min(R, P), H = max(H, Q)
-P > E, range, Q < R                    R = P, H = Q
-P > E, range, P > H                    none (only one range is held)
+d > 0, no range                        R = P, H = Q
+d > 0, range, P <= H and Q >= R        R = min(R, P), H = max(H, Q)
+d > 0, range, Q < R                    R = P, H = Q
+d > 0, range, P > H                    none (only one range is held)
 =====================================  ==========================================
 
-A segment shorter than 64 bytes makes no update. A segment of a connection
-that was not seen makes no update by these rules (section 6.4).
+Within a range every offset lies less than 2^31 beyond E, so the comparisons
+of R, H, P and Q in the table are taken as distances from E. The first row
+gives up a hole that has not been filled after 2^30 bytes, so a range never
+reaches 2^31 bytes. A segment shorter than 64 bytes makes no update. A
+segment of a connection that was not seen is handled by section 6.4.
 
 6.3 Chunk classification
 ------------------------
@@ -250,7 +259,8 @@ that was not seen makes no update by these rules (section 6.4).
 Every framed chunk is classified when its stamp is parsed, against the state
 that its segment saw. For a seen connection the chunk covers c = P + q to e =
 c + length, where length is the stamp's length, and its class is the first of
-the following that applies.
+the following that applies, with the distances d + q and d + q + length from
+E taken as signed.
 
 =========  =====  ===========================
 Class      Code   Condition
@@ -262,36 +272,44 @@ in order   0      otherwise
 =========  =====  ===========================
 
 The expected offset of the chunk is c, and the OFFSET flag is set when the
-stamp's offset differs from it. Unframed and SHORT records have class 7.
+stamp's offset differs from it, unless the connection's base is unconfirmed
+(section 6.4). Unframed and SHORT records have class 7.
 
 6.4 Connections not seen since a clear
 --------------------------------------
 
-A segment of a connection that was not seen has every framed chunk in class
-first (code 4). Chunk 0's stamp offset is taken as the segment's base and is
-not checked, and every later chunk of the segment is checked against that base
-plus its position.
+``tuser`` carries no stream offset, so the offset base of a connection (the
+difference between a byte's offset and its sequence number) can only come
+from stamps. A chunk 0 is called eligible when it is framed and has no MAGIC,
+LENGTH, CONN or SEQ flag.
 
-When chunk 0 of such a segment has no flag at all, the segment initializes the
-state after its last record is built: E = chunk 0's offset + L, S = sequence
-number + L, H = R = E. A segment whose chunk 0 has any flag leaves the
-connection not seen, so a corrupted first stamp never sets the state. The
-initialization is written some cycles after the segment's last beat. A
-following segment of the same connection may therefore also find the
-connection not seen, in which case its chunks are in class first and it
-initializes the state again from its own position. A segment whose first beat
-is accepted 32 or more cycles after the initializing segment's last beat
-always sees the initialized state. Class first counts no gap or duplicate.
+A segment of a connection that was not seen has every framed chunk in class
+first (code 4), which counts no gap or duplicate. If its chunk 0 is eligible
+and the segment is 64 bytes or more, the segment initializes the state in the
+same order as any other update: E = chunk 0's offset + L, S = sequence number
++ L, H = R = E, with the base unconfirmed. Otherwise the connection stays not
+seen.
+
+While the base is unconfirmed, the OFFSET flag of chunk 0 is never set, and
+every later chunk of a segment is checked against that segment's own chunk 0
+offset plus its position. The update of a segment with an eligible chunk 0
+confirms the base when chunk 0's offset equals its expected offset, and
+otherwise replaces the base with chunk 0's (E, H and R move with it), which
+stays unconfirmed. A corrupted stamp offset in a connection's first segment
+therefore gives only that chunk's CRC flag, and the base is set right by the
+next segment and confirmed by the one after. Positions and classes do not
+depend on the base.
 
 6.5 Resync after a core reset
 -----------------------------
 
 The parser beyond the block may still be in mid-segment when the core reset
 ends. After the sweep that follows a core reset, the block is in resync until
-it accepts a segment whose chunk 0 is framed and has no MAGIC, LENGTH, CONN or
-SEQ flag. Every segment that fails this test while in resync is discarded: it
-gives no record, counts nothing and makes no state access. STATUS.RESYNC shows
-the mode. A clear does not enter resync.
+it accepts a segment of 64 bytes or more whose chunk 0 is eligible (section
+6.4). Every segment that fails this test while in resync is discarded: it
+gives no record, counts nothing and makes no state update. Discarded segments
+count in SEGMENTS. STATUS.RESYNC shows the mode. A clear neither enters nor
+ends resync.
 
 7 Verdict records
 =================
@@ -355,12 +373,14 @@ corruption  word 1 low   CRC or PATTERN
 stamp       word 1 high  MAGIC, LENGTH, FIT, SHORT, CONN, SEQ or OFFSET
 ==========  ===========  ===================================================
 
-A segment's increments are applied together after its last record. After the
-stream has been idle for 64 cycles, a counter read returns exactly the count
-of every record delivered since the last clear or core reset, saturated.
-During traffic a read returns a count that includes at least every record
-delivered 64 or more cycles before the read's AR handshake, and no record of a
-segment whose first beat was accepted after ``rvalid`` rose.
+A segment's increments are applied together after its last record is built.
+After the stream has been idle for 64 cycles, a counter read returns exactly
+the count of every record built since the last clear or core reset,
+saturated, whether or not the records have left the event port. During
+traffic a read returns a count that includes every record of each segment
+whose last beat was accepted 64 or more cycles before the read's AR handshake,
+and no record of a segment whose first beat was accepted after ``rvalid``
+rose.
 
 9 Registers
 ===========
@@ -404,10 +424,16 @@ Access                                                     Response
 =========================================================  =================
 ID, at any time                                            OKAY
 core register, in core reset or its sweep                  SLVERR
-counter, from a CLEAR write until the clear has finished   SLVERR
+counter, accepted after a CLEAR write's response, until
+CONTROL.CLEAR reads 0                                      SLVERR
 core register, outstanding when ``rst_n`` falls            SLVERR
 any other mapped access                                    OKAY
 =========================================================  =================
+
+A counter read accepted before a CLEAR write's response may return its count
+or SLVERR. A CLEAR written during a core reset or its sweep gets SLVERR and is
+not carried out. A CLEAR write whose handshakes were complete when
+``axil_rst_n`` fell may or may not be carried out.
 
 10 Flow control and throughput
 ==============================
@@ -453,7 +479,8 @@ counter read and updates of its connection      section 8 bounds the value; the 
 clear and traffic                               section 11
 core reset and an AXI request in flight         SLVERR (section 9.2)
 AXI reset and a counter read in flight          the read is dropped, the counters are not changed
-initialization and the next segment             either may come first (section 6.4)
+first segments of a connection not seen         in acceptance order (section 6.4)
+counter read and a CLEAR write                  section 9.2
 read and write of CONTROL together              either order
 ==============================================  ===============================================
 

@@ -121,13 +121,21 @@ connection matches. The loop closes in two beats and never stalls.
 5.2 Connections not seen
 ------------------------
 
-A connection not seen since a clear has no base offset, because ``tuser``
-carries only the sequence number. The base is taken from chunk 0's stamp only
-when that chunk has no flag at all, which needs its CRC. The initialization
-therefore goes through a queue of four entries that is written in free port
-cycles, after the segment's last record. It is not bypassed, and a full queue
-drops it, because a connection that stays not seen is initialized again by
-its next segment. A corrupted first stamp can therefore never set the state.
+A connection not seen since a clear has no offset base, because ``tuser``
+carries only the sequence number. Its first segment with an eligible chunk 0
+initializes the state in S2, through the same write-back register and bypass
+as any update, so back-to-back segments of a new connection see it at once.
+The base is taken from chunk 0's stamp, which is in lanes 0 to 15 of the
+segment's first beat, and is marked unconfirmed. The next eligible chunk 0
+confirms it or replaces it. Because only the OFFSET check uses the base, and
+positions and classes work on sequence numbers, a corrupted first stamp costs
+only its own CRC flag.
+
+The bank word holds S, the base (E - S), R - E and H - E in 31 bits with the
+unconfirmed bit, so S2 compares distances from E rather than two offsets. The
+first update row gives up a hole after 2^30 bytes, so H - E stays below 2^31.
+A sweep also clears the valid bits of both write-back registers, so no bypass
+carries data across a clear.
 
 5.3 Resync
 ----------

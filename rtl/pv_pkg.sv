@@ -28,11 +28,16 @@ package pv_pkg;
     // Segment events, from the input register
     // ------------------------------------------------------------------------
 
-    // Valid in the cycle the first beat is in the input register
+    // Valid in the cycle the first beat is in the input register. The stamp
+    // words are lanes 0 to 15 of that beat, chunk 0's stamp, which the state
+    // update needs before the chunk's report exists.
     typedef struct packed {
         logic [CONN_BITS-1:0] conn;
         logic [31:0]          seq;
         logic                 one_beat;
+        logic [31:0]          stamp_word;
+        logic [31:0]          stamp_offset;
+        logic [31:0]          stamp_seq;
     } seg_start_t;
 
     // Valid in the cycle the last beat is in the input register
