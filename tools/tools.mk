@@ -29,8 +29,11 @@ endef
 # Layout
 # ----------------------------------------------------------------------------
 
+LAYOUT_TOOL_TCL = tools/hooks/layout_settings.tcl
+
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    LAYOUT_TOOL_TCL=$(CURDIR)/$(LAYOUT_TOOL_TCL) \
     WORK_HOME=$(abspath $(ORFS_HOME)) \
     PROJECT_DIR=$(CURDIR) \
     SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
@@ -89,3 +92,15 @@ define eqcheck_run
 	    "log_file: 'eqcheck.log'" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
 endef
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+
+POPPY ?= poppy
+
+# four_state_sim TOP FILELIST ARGS: RTL and a testbench
+four_state_sim = $(POPPY) sim --top $(1) -f $(2) --threads $(THREADS) --build-threads $(THREADS) --seed 1 $(3)
+
+# four_state_gate_sim TOP FILELIST ARGS: a netlist with the kit's cell models
+four_state_gate_sim = $(POPPY) sim --top $(1) -f $(2) -nospecify --threads $(THREADS) --build-threads $(THREADS) --seed 1 $(3)
