@@ -155,3 +155,12 @@ early: $(PLACE_DEF)
 	signoff run signoff/payload_verifier.toml -j $(THREADS) --early $(PLACE_DEF) --out $(BUILD)/signoff/early
 
 -include tb/bench.mk model/model.mk
+-include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	bash scripts/ci_steps.sh

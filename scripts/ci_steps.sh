@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci_steps.sh
+# Landing checks with a pass and fail count
+# ============================================================================
+set -u
+
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    echo "=== ${name}: $*"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== ${name}: pass"
+    else
+        failed=$((failed + 1))
+        failures="${failures} ${name}"
+        echo "=== ${name}: FAIL"
+    fi
+}
+
+# Function checks on the sources
+step function signoff run signoff/payload_verifier.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+
+# Flow through placement, with its own checks
+step place make place
+step cells make check-cells
+step slvt make slvt-share
+step floorplan make check-floorplan
+step equivalence make eqcheck
+step early make early
+
+[ -n "$failures" ] && echo "failed steps:${failures}"
+echo "ci: ${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
