@@ -284,16 +284,16 @@ from stamps. A chunk 0 is called eligible when it is framed and has no MAGIC,
 LENGTH, CONN or SEQ flag.
 
 A segment of a connection that was not seen has every framed chunk in class
-first (code 4), which counts no gap or duplicate. If its chunk 0 is eligible
+first (code 4), which counts no gap or duplicate, and no OFFSET check. If its chunk 0 is eligible
 and the segment is 64 bytes or more, the segment initializes the state in the
 same order as any other update: E = chunk 0's offset + L, S = sequence number
 + L, H = R = E, with the base unconfirmed. Otherwise the connection stays not
 seen.
 
-While the base is unconfirmed, the OFFSET flag of chunk 0 is never set, and
-every later chunk of a segment is checked against that segment's own chunk 0
-offset plus its position. The update of a segment with an eligible chunk 0
-confirms the base when chunk 0's offset equals its expected offset, and
+The OFFSET flag is only set on chunks of a connection whose base is
+confirmed, and it is checked against the base that the segment read. The
+update of a segment of an unconfirmed connection with an eligible chunk 0
+confirms the base when chunk 0's offset equals its expected offset (P), and
 otherwise replaces the base with chunk 0's (E, H and R move with it), which
 stays unconfirmed. A corrupted stamp offset in a connection's first segment
 therefore gives only that chunk's CRC flag, and the base is set right by the
@@ -399,8 +399,9 @@ Address            Name        Access  Contents
                                        reads 1 until the clear has finished
 ``0x0008``         STATUS      RO      bit 0 CLEARING (a clear is pending or running),
                                        bit 1 RESYNC (section 6.5)
-``0x000C``         RECORDS     RO      records sent since the core reset, wrapping
-``0x0010``         SEGMENTS    RO      segments accepted since the core reset, wrapping
+``0x000C``         RECORDS     RO      records built since the core reset, wrapping
+``0x0010``         SEGMENTS    RO      segments whose last beat was accepted since the
+                                       core reset, discarded ones included, wrapping
 ``0x1000 + 8n``    COUNT0(n)   RO      connection n: duplicate (31:16), gap (15:0)
 ``0x1004 + 8n``    COUNT1(n)   RO      connection n: stamp (31:16), corruption (15:0)
 =================  ==========  ======  ==================================================
@@ -457,7 +458,8 @@ into every counter. It takes 256 cycles and follows every core reset.
 
 Writing 1 to CONTROL.CLEAR starts a clear. The clear is taken at the next
 segment boundary: ``s_axis_tready`` falls after the current segment's last beat
-(at once if no segment is in progress). The block then waits until every
+(at once if no segment is in progress), and no beat of a new segment is
+accepted more than 8 ``clk`` cycles after the CLEAR write's response. The block then waits until every
 record, state update and counter update of the segments already accepted has
 been completed, sweeps, and raises ``s_axis_tready`` again. Every record of a
 segment accepted before the clear is delivered. A CLEAR written while a clear
