@@ -1,0 +1,21 @@
+// ============================================================================
+// ICGx2_ASAP7_75t_R.sv
+// Behavioral clock gate for RTL simulation
+// ============================================================================
+
+module ICGx2_ASAP7_75t_R (
+    output logic GCLK,
+    input  logic ENA,
+    input  logic SE,
+    input  logic CLK
+);
+
+    logic enable_latched;
+
+    always_latch
+        if (!CLK)
+            enable_latched = ENA | SE;
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule

@@ -1,0 +1,2403 @@
+// ============================================================================
+// payload_verifier_tb.sv
+// Self-checking top-level testbench of the payload verifier
+// ============================================================================
+
+module payload_verifier_tb;
+
+    import pv_ref_pkg::*;
+    import pv_tb_pkg::*;
+
+    // ------------------------------------------------------------------------
+    // Ports
+    // ------------------------------------------------------------------------
+    logic         clk           = 1'b0;
+    logic         rst_n         = 1'b0;
+    logic         axil_clk      = 1'b0;
+    logic         axil_rst_n    = 1'b0;
+    logic [255:0] s_axis_tdata  = '0;
+    logic [31:0]  s_axis_tkeep  = '0;
+    logic         s_axis_tlast  = 1'b0;
+    logic [41:0]  s_axis_tuser  = '0;
+    logic         s_axis_tvalid = 1'b0;
+    logic         s_axis_tready;
+    logic [127:0] evt_data;
+    logic         evt_valid;
+    logic         evt_ready      = 1'b0;
+    logic [15:0]  s_axil_awaddr  = '0;
+    logic         s_axil_awvalid = 1'b0;
+    logic         s_axil_awready;
+    logic [31:0]  s_axil_wdata  = '0;
+    logic [3:0]   s_axil_wstrb  = '0;
+    logic         s_axil_wvalid = 1'b0;
+    logic         s_axil_wready;
+    logic [1:0]   s_axil_bresp;
+    logic         s_axil_bvalid;
+    logic         s_axil_bready  = 1'b0;
+    logic [15:0]  s_axil_araddr  = '0;
+    logic         s_axil_arvalid = 1'b0;
+    logic         s_axil_arready;
+    logic [31:0]  s_axil_rdata;
+    logic [1:0]   s_axil_rresp;
+    logic         s_axil_rvalid;
+    logic         s_axil_rready = 1'b0;
+    logic         scan_en       = 1'b0;
+    logic [15:0]  scan_in       = '0;
+    logic [15:0]  scan_out;
+
+    payload_verifier dut (.*);
+
+    // ------------------------------------------------------------------------
+    // Run settings
+    // ------------------------------------------------------------------------
+    real    period_ns  = 1.0;
+    string  test_name  = "workload";
+    int     seed       = 1;
+    bit     verbose    = 0;
+    longint max_cycles = 0;
+
+    // ------------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------------
+    // axil_clk toggles on every clk rise, so its rising edges fall on
+    // alternate clk rising edges.
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        #(period_ns / 2.0);
+        forever begin
+            axil_clk = ~axil_clk;
+            clk      = 1'b1;
+            #(period_ns / 2.0);
+            clk      = 1'b0;
+            #(period_ns / 2.0);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Checking state
+    // ------------------------------------------------------------------------
+    longint cycle     = 0;
+    bit     axil_edge = 0;
+    int     errors    = 0;
+    bit     finished  = 0;
+
+    pv_model model = new();
+
+    function automatic void fail(string section, string text);
+        errors++;
+        $display("BENCH ERROR %0t cycle %0d [section %s] %s", $time, cycle, section, text);
+        if (errors >= 25) begin
+            $display("BENCH too many errors, stopping");
+            $display("BENCH FAIL");
+            $finish;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Stream driver
+    // ------------------------------------------------------------------------
+    stream_item send_queue[$];
+    stream_item sending;
+    int         beat_index       = 0;
+    int         idle_left        = 0;
+    bit         presenting       = 0;
+    bit         stream_accepted  = 0;
+    longint     offered_cycles   = 0;
+    longint     accepted_beats   = 0;
+    bit         measure_rate     = 0;
+    bit         expect_full_rate = 0;
+    longint     quiet_since      = 0;
+    bit         quiet_reported   = 0;
+
+    function automatic bit stream_busy();
+        return send_queue.size() > 0 || sending != null;
+    endfunction
+
+    function automatic void drive_stream();
+        if (presenting && stream_accepted) begin
+            presenting = 0;
+            beat_index++;
+            if (beat_index == sending.beats()) begin
+                sending = null;
+            end else begin
+                idle_left = sending.gaps[beat_index];
+            end
+        end
+        if (sending == null && send_queue.size() > 0) begin
+            sending    = send_queue.pop_front();
+            beat_index = 0;
+            idle_left  = sending.gaps[0];
+        end
+        if (!presenting && sending != null) begin
+            if (idle_left > 0)
+                idle_left--;
+            else
+                presenting = 1;
+        end
+
+        if (presenting) begin
+            int rest = sending.data.size() - 32 * beat_index;
+            for (int lane = 0; lane < 32; lane++)
+                s_axis_tdata[8*lane +: 8] = (lane < rest) ? sending.data[32*beat_index + lane] : 8'($urandom);
+            s_axis_tlast  = rest <= 32;
+            s_axis_tkeep  = (rest >= 32) ? (rest == 32 ? 32'hFFFFFFFF : $urandom) : ((32'd1 << rest) - 1);
+            s_axis_tuser  = (beat_index == 0) ? {sending.connection, sending.sequence_number}
+                                              : {10'($urandom), 32'($urandom)};
+            s_axis_tvalid = 1'b1;
+        end else begin
+            for (int word = 0; word < 8; word++)
+                s_axis_tdata[32*word +: 32] = $urandom;
+            s_axis_tkeep  = $urandom;
+            s_axis_tlast  = $urandom;
+            s_axis_tuser  = {10'($urandom), 32'($urandom)};
+            s_axis_tvalid = 1'b0;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Event ready
+    // ------------------------------------------------------------------------
+    typedef enum { READY_HIGH, READY_TOGGLE, READY_RANDOM, READY_LOW } ready_mode_t;
+    ready_mode_t ready_mode    = READY_HIGH;
+    int          ready_percent = 50;
+
+    function automatic void drive_event_ready();
+        case (ready_mode)
+            READY_HIGH:   evt_ready = 1'b1;
+            READY_TOGGLE: evt_ready = ~evt_ready;
+            READY_RANDOM: evt_ready = ($urandom_range(99) < ready_percent);
+            READY_LOW:    evt_ready = 1'b0;
+        endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Reset bookkeeping
+    // ------------------------------------------------------------------------
+    reset_epoch resets[$];
+    count_epoch epochs[$];
+    clear_event clears[$];
+    bit         last_rst_n      = 1'b1;
+    bit         last_axil_rst_n = 1'b1;
+    longint     core_fall_cycle = -1000;
+    longint     core_rise_cycle = -1000;
+    longint     axil_fall_cycle = -1000;
+    longint     axil_rise_cycle = -1000;
+    bit         core_in_reset   = 0;
+    bit         sweeping        = 0;
+    bit         flush_pending   = 0;
+    bit         outputs_judged  = 0;
+    bit         axil_judged     = 0;
+
+    typedef enum { CLEAR_IDLE, CLEAR_PENDING, CLEAR_RUNNING } clear_state_t;
+    clear_state_t clear_state      = CLEAR_IDLE;
+    longint       tready_low_since = -1;
+
+    function automatic reset_epoch current_reset();
+        return resets[resets.size() - 1];
+    endfunction
+
+    function automatic void open_count_epoch(longint start);
+        count_epoch epoch = new();
+        epoch.start_edge = start;
+        epoch.reset_index = resets.size() - 1;
+        epochs.push_back(epoch);
+    endfunction
+
+    function automatic void close_count_epoch(longint stop);
+        if (epochs.size() > 0 && epochs[epochs.size() - 1].end_edge > stop)
+            epochs[epochs.size() - 1].end_edge = stop;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Scoreboard
+    // ------------------------------------------------------------------------
+    pending_segment pending[$];
+    expected_record expected_queue[$];
+    actual_record   actual_queue[$];
+    segment_log     segments[$];
+    longint         init_window_end [CONNECTIONS] = '{default: 0};
+    bit             used_connection [CONNECTIONS] = '{default: 0};
+    int             update_rows     [8]           = '{default: 0};
+    int             latency_max                   = 0;
+    int             latency_count                 = 0;
+    longint         ready_low_before              = -1000;
+    bit             previous_contended            = 0;
+    longint         previous_transfer             = 0;
+    int             records_checked               = 0;
+    int             counters_checked              = 0;
+
+    // Monitor view of the segment in progress
+    logic [7:0]     beat_bytes[$];
+    longint         beat_edges[$];
+    logic [41:0]    first_tuser   = '0;
+    int             partial_beats = 0;
+
+    // Segments are predicted when their first record arrives, so that the
+    // record at the head of the actual queue can settle which state a
+    // segment in the initialization window saw.
+    function automatic void complete_segment(logic [7:0] data[], logic [9:0] connection,
+                                             logic [31:0] sequence_number, longint edges[$], bit complete);
+        pending_segment entry = new();
+        entry.data            = data;
+        entry.connection      = connection;
+        entry.sequence_number = sequence_number;
+        entry.edges           = edges;
+        entry.complete        = complete;
+        entry.reset_index     = resets.size() - (flush_pending ? 2 : 1);
+        entry.epoch_index     = epochs.size() - 1;
+        pending.push_back(entry);
+        compare_records();
+    endfunction
+
+    function automatic void predict_all();
+        while (pending.size() > 0)
+            predict_next();
+    endfunction
+
+    function automatic void predict_next();
+        pending_segment segment = pending.pop_front();
+        pv_outcome      outcome, other;
+        segment_log     entry;
+        bit             ambiguous;
+        logic [9:0]     connection = segment.connection;
+
+        if (segment.is_clear) begin
+            if (verbose)
+                $display("BENCH clear");
+            model.clear();
+            foreach (init_window_end[n])
+                init_window_end[n] = 0;
+            return;
+        end
+
+        entry = new();
+        entry.reset_index = segment.reset_index;
+        entry.epoch_index = segment.epoch_index;
+        entry.connection  = connection;
+        entry.first_edge  = segment.edges[0];
+        entry.last_edge   = segment.edges[segment.edges.size() - 1];
+        entry.complete    = segment.complete;
+
+        ambiguous = segment.complete && model.seen(connection) && entry.first_edge < init_window_end[connection];
+        outcome   = model.predict(segment.data, connection, segment.sequence_number, 0, segment.complete);
+        if (ambiguous) begin
+            other = model.predict(segment.data, connection, segment.sequence_number, 1, segment.complete);
+            if (other.discarded || outcome.discarded) begin
+                ambiguous = 0;
+            end else if (!outcome.same_effect(other)) begin
+                ambiguous = 0;
+                if (actual_queue.size() > 0 && outcome.records.size() > 0)
+                    if (actual_queue[0].record.kind == CLASS_FIRST && outcome.records[0].kind != CLASS_FIRST)
+                        outcome = other;
+            end
+        end
+
+        entry.discarded = outcome.discarded;
+        entry.records   = outcome.records.size();
+        for (int i = 0; i < 4; i++)
+            entry.increments[i] = segment.complete ? outcome.increments[i] : 0;
+        if (segment.complete && !outcome.discarded && outcome.records.size() > 0 && outcome.update_row >= 0)
+            update_rows[outcome.update_row]++;
+        segments.push_back(entry);
+        used_connection[connection] = 1;
+
+        for (int i = 0; i < outcome.records.size(); i++) begin
+            expected_record item = new();
+            item.record          = outcome.records[i];
+            item.has_alternate   = ambiguous;
+            if (ambiguous)
+                item.alternate   = other.records[i];
+            item.segment         = segments.size() - 1;
+            item.last_beat_edge  = segment.edges[outcome.last_byte[i] / BEAT_BYTES];
+            item.last_of_segment = (i == outcome.records.size() - 1);
+            expected_queue.push_back(item);
+        end
+
+        if (verbose) begin
+            $display("BENCH segment conn %0d seq %08h length %0d beats %0d-%0d seen %0d%s%s", connection,
+                     segment.sequence_number, segment.data.size(), entry.first_edge, entry.last_edge,
+                     model.seen(connection), outcome.discarded ? " discarded" : "",
+                     segment.complete ? "" : " cut");
+            foreach (outcome.records[i])
+                $display("BENCH   %s", record_text(outcome.records[i]));
+        end
+        if (!segment.complete)
+            return;
+        if (outcome.leaves_resync) begin
+            reset_epoch epoch = resets[segment.reset_index];
+            epoch.resync_first_edge = entry.first_edge;
+            epoch.resync_last_edge  = entry.last_edge;
+        end
+        model.commit(outcome, connection);
+        if (outcome.initializes || (ambiguous && other.initializes))
+            init_window_end[connection] = entry.last_edge + INIT_WINDOW;
+    endfunction
+
+    function automatic void compare_records();
+        forever begin
+            expected_record item;
+            actual_record   actual;
+            segment_log     entry;
+            string          text;
+            int             latency;
+            bit             contended;
+
+            if (expected_queue.size() == 0 && actual_queue.size() > 0 && pending.size() > 0) begin
+                predict_next();
+                continue;
+            end
+            if (expected_queue.size() == 0 || actual_queue.size() == 0)
+                break;
+            item   = expected_queue.pop_front();
+            actual = actual_queue.pop_front();
+            entry  = segments[item.segment];
+            text   = record_diff(item.record, actual.record);
+
+            if (item.has_alternate) begin
+                string other = record_diff(item.alternate, actual.record);
+                if (entry.choice == 0)
+                    entry.choice = (text == "") ? 1 : (other == "") ? 2 : 1;
+                if (entry.choice == 2)
+                    text = other;
+            end
+            records_checked++;
+            if (text != "")
+                fail(item.record.err_short || item.record.kind == CLASS_NONE ? "5.1/7.1" : "5.2/6.3/7.1",
+                     $sformatf("record mismatch (expected/actual):%s\n    expected %s\n    actual   %s",
+                               text, record_text(item.record), record_text(actual.record)));
+
+            // Latency of an uncontended record: evt_ready high from the last
+            // beat on, and no earlier record still queued at that beat
+            latency = int'(actual.appear_edge - item.last_beat_edge);
+            contended = actual.ready_low_before >= item.last_beat_edge - 1 ||
+                        (previous_contended && previous_transfer > item.last_beat_edge);
+            previous_contended = contended;
+            previous_transfer  = actual.transfer_edge;
+            if (!contended) begin
+                latency_count++;
+                if (latency > latency_max)
+                    latency_max = latency;
+                if (latency > LATENCY_MAX)
+                    fail("7.2", $sformatf("record %s took %0d cycles from its last beat", record_text(actual.record), latency));
+            end
+            if (latency < 1)
+                fail("7.2", $sformatf("record %s appeared %0d cycles after its last beat", record_text(actual.record), latency));
+
+            entry.delivered++;
+            if (item.last_of_segment)
+                entry.last_record_edge = actual.transfer_edge;
+            begin
+                reset_epoch epoch = resets[entry.reset_index];
+                epoch.delivered.push_back(actual.transfer_edge);
+            end
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Stream and event monitors
+    // ------------------------------------------------------------------------
+    logic [127:0] held_data         = '0;
+    bit           held_stall        = 0;
+    longint       appear_edge       = 0;
+    bit           presenting_record = 0;
+
+    function automatic void finish_segment(bit complete);
+        logic [7:0] data[];
+        int         length   = beat_bytes.size();
+        longint     edges[$] = beat_edges;
+        data = new[length];
+        foreach (data[i])
+            data[i] = beat_bytes[i];
+        if (length > 0)
+            complete_segment(data, first_tuser[41:32], first_tuser[31:0], edges, complete);
+        beat_bytes.delete();
+        beat_edges.delete();
+        partial_beats = 0;
+    endfunction
+
+    function automatic void monitor_stream();
+        if (!s_axis_tvalid || !s_axis_tready)
+            return;
+        accepted_beats += measure_rate;
+        if (partial_beats == 0) begin
+            first_tuser = s_axis_tuser;
+            if (clear_state == CLEAR_PENDING && cycle + 1 > clears[clears.size() - 1].request_edge + 8)
+                fail("11", "a segment started after a pending clear should have been taken");
+        end
+        partial_beats++;
+        beat_edges.push_back(cycle + 1);
+        if (s_axis_tlast) begin
+            int keep = 0;
+            for (int lane = 0; lane < 32; lane++)
+                keep += s_axis_tkeep[lane];
+            for (int lane = 0; lane < keep; lane++)
+                beat_bytes.push_back(s_axis_tdata[8*lane +: 8]);
+            finish_segment(1);
+        end else begin
+            for (int lane = 0; lane < 32; lane++)
+                beat_bytes.push_back(s_axis_tdata[8*lane +: 8]);
+        end
+    endfunction
+
+    function automatic void monitor_events();
+        // Records held while stalled
+        if (held_stall && !flush_pending && core_in_reset == 0) begin
+            if (evt_valid !== 1'b1)
+                fail("2", "evt_valid fell while evt_ready was low");
+            else if (evt_data !== held_data)
+                fail("2", "evt_data changed while evt_valid was high and evt_ready low");
+        end
+
+        if (evt_valid === 1'b1) begin
+            if (!presenting_record) begin
+                presenting_record = 1;
+                appear_edge       = cycle;
+            end
+            if (evt_ready) begin
+                actual_record actual = new();
+                actual.record        = evt_data;
+                actual.appear_edge   = appear_edge;
+                actual.transfer_edge = cycle + 1;
+                actual.ready_low_before = ready_low_before;
+                actual_queue.push_back(actual);
+                presenting_record = 0;
+                compare_records();
+                if (actual_queue.size() > 0 && partial_beats == 0) begin
+                    fail("7.2", $sformatf("record with no segment behind it: %s", record_text(evt_data)));
+                    actual_queue.delete();
+                end
+            end
+        end else begin
+            presenting_record = 0;
+        end
+        held_stall = (evt_valid === 1'b1) && !evt_ready;
+        held_data  = evt_data;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Reset monitor
+    // ------------------------------------------------------------------------
+    function automatic void monitor_resets();
+        // Core reset
+        if (rst_n != last_rst_n) begin
+            if (!rst_n) begin
+                reset_epoch epoch = new();
+                core_fall_cycle = cycle;
+                core_in_reset   = 1;
+                flush_pending   = 1;
+                close_count_epoch(cycle);
+                epoch.fall_cycle = cycle;
+                resets.push_back(epoch);
+                if (clear_state != CLEAR_IDLE) begin
+                    clears[clears.size() - 1].end_edge = cycle;
+                    clear_state = CLEAR_IDLE;
+                end
+            end else begin
+                core_rise_cycle = cycle;
+                resets[resets.size() - 1].rise_cycle = cycle;
+                sweeping = 1;
+            end
+            last_rst_n = rst_n;
+        end
+
+        if (!rst_n && cycle >= core_fall_cycle + 2) begin
+            if (s_axis_tready !== 1'b0)
+                fail("3.2", "s_axis_tready is not low from the 2nd clk edge of the core reset");
+            if (evt_valid !== 1'b0)
+                fail("3.2", "evt_valid is not low from the 2nd clk edge of the core reset");
+            outputs_judged = 1;
+        end
+
+        // Cut segment and lost records
+        if (flush_pending && cycle >= core_fall_cycle + 2) begin
+            if (partial_beats > 0)
+                finish_segment(0);
+            compare_records();
+            predict_all();
+            compare_records();
+            if (actual_queue.size() > 0) begin
+                fail("3.2", $sformatf("%0d records delivered around the core reset match no accepted chunk",
+                                      actual_queue.size()));
+                actual_queue.delete();
+            end
+            expected_queue.delete();
+            model.core_reset();
+            foreach (init_window_end[n])
+                init_window_end[n] = 0;
+            held_stall         = 0;
+            presenting_record  = 0;
+            previous_contended = 0;
+            flush_pending      = 0;
+        end
+
+        // Sweep after the core reset
+        if (sweeping) begin
+            if (s_axis_tready === 1'b1) begin
+                longint wait_cycles = cycle - core_rise_cycle;
+                sweeping      = 0;
+                core_in_reset = 0;
+                resets[resets.size() - 1].sweep_end = cycle;
+                open_count_epoch(cycle);
+                if (wait_cycles < SWEEP_CYCLES)
+                    fail("3.2/11", $sformatf("s_axis_tready rose %0d cycles after rst_n, before a whole sweep", wait_cycles));
+            end else if (cycle - core_rise_cycle > 301) begin
+                fail("3.2", "s_axis_tready not high 300 cycles after rst_n rose");
+                sweeping = 0;
+                core_in_reset = 0;
+                resets[resets.size() - 1].sweep_end = cycle;
+                open_count_epoch(cycle);
+            end
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Clear monitor
+    // ------------------------------------------------------------------------
+    function automatic void monitor_clear();
+        if (s_axis_tready === 1'b1) begin
+            if (clear_state == CLEAR_RUNNING) begin
+                clear_event event_now = clears[clears.size() - 1];
+                event_now.end_edge = cycle;
+                if (cycle - tready_low_since < SWEEP_CYCLES)
+                    fail("11", $sformatf("clear held s_axis_tready low for only %0d cycles", cycle - tready_low_since));
+                open_count_epoch(cycle);
+                clear_state = CLEAR_IDLE;
+            end
+            tready_low_since = -1;
+            return;
+        end
+        if (tready_low_since < 0)
+            tready_low_since = cycle;
+        if (core_in_reset || sweeping)
+            return;
+        if (clear_state == CLEAR_PENDING && cycle - tready_low_since >= 200) begin
+            if (partial_beats > 0)
+                fail("11", "clear taken inside a segment");
+            clears[clears.size() - 1].taken_edge = tready_low_since;
+            clear_state = CLEAR_RUNNING;
+            begin
+                pending_segment marker = new();
+                marker.is_clear = 1;
+                pending.push_back(marker);
+            end
+        end
+        if (clear_state == CLEAR_PENDING && cycle - clears[clears.size() - 1].request_edge > 4000) begin
+            fail("11", "clear never taken");
+            clear_state = CLEAR_IDLE;
+        end
+    endfunction
+
+    function automatic void request_clear(longint at_edge);
+        clear_event event_now;
+        if (clear_state == CLEAR_RUNNING || core_in_reset)
+            return;
+        if (clear_state == CLEAR_PENDING)
+            return;
+        event_now = new();
+        event_now.request_edge = at_edge;
+        clears.push_back(event_now);
+        clear_state = CLEAR_PENDING;
+        close_count_epoch(at_edge);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // AXI4-Lite master
+    // ------------------------------------------------------------------------
+    axi_request read_queue[$];
+    axi_request write_queue[$];
+    axi_request read_now;
+    axi_request write_now;
+    axi_request finished_reads[$];
+    axi_request finished_writes[$];
+    int         read_wait           = 0;
+    int         write_aw_wait       = 0;
+    int         write_w_wait        = 0;
+    int         read_resp_wait      = 0;
+    int         write_resp_wait     = 0;
+    bit         read_address_done   = 0;
+    bit         write_address_done  = 0;
+    bit         write_data_done     = 0;
+    bit         read_response_seen  = 0;
+    bit         write_response_seen = 0;
+    bit         rvalid_stall        = 0;
+    bit         bvalid_stall        = 0;
+    logic [33:0] rvalid_held        = '0;
+    logic [1:0]  bvalid_held        = '0;
+
+    function automatic void drop_axi();
+        if (read_now != null) begin
+            read_now.dropped = 1;
+            read_now.done    = 1;
+            read_now = null;
+        end
+        if (write_now != null) begin
+            write_now.dropped = 1;
+            write_now.done    = 1;
+            write_now = null;
+        end
+        while (read_queue.size() > 0) begin
+            axi_request request = read_queue.pop_front();
+            request.dropped = 1;
+            request.done    = 1;
+        end
+        while (write_queue.size() > 0) begin
+            axi_request request = write_queue.pop_front();
+            request.dropped = 1;
+            request.done    = 1;
+        end
+        s_axil_arvalid = 0;
+        s_axil_awvalid = 0;
+        s_axil_wvalid  = 0;
+        s_axil_rready  = 0;
+        s_axil_bready  = 0;
+    endfunction
+
+    function automatic void drive_axi();
+        if (!axil_rst_n) begin
+            drop_axi();
+            return;
+        end
+
+        // Read channel
+        if (read_now == null && read_queue.size() > 0) begin
+            read_now           = read_queue.pop_front();
+            read_wait          = read_now.address_delay;
+            read_address_done  = 0;
+            read_response_seen = 0;
+            read_resp_wait     = read_now.ready_delay;
+            read_now.start_edge = cycle;
+        end
+        if (read_now != null && !read_address_done) begin
+            if (read_wait > 0) begin
+                read_wait--;
+                s_axil_arvalid = 0;
+            end else begin
+                s_axil_arvalid = 1;
+                s_axil_araddr  = read_now.address;
+            end
+        end else begin
+            s_axil_arvalid = 0;
+        end
+        if (!s_axil_arvalid)
+            s_axil_araddr = $urandom;
+        s_axil_rready = read_now != null && read_address_done && read_resp_wait == 0;
+        if (read_now != null && read_address_done && read_response_seen && read_resp_wait > 0)
+            read_resp_wait--;
+
+        // Write channel
+        if (write_now == null && write_queue.size() > 0) begin
+            write_now           = write_queue.pop_front();
+            write_aw_wait       = write_now.address_delay;
+            write_w_wait        = write_now.data_delay;
+            write_address_done  = 0;
+            write_data_done     = 0;
+            write_response_seen = 0;
+            write_resp_wait     = write_now.ready_delay;
+            write_now.start_edge = cycle;
+        end
+        s_axil_awvalid = 0;
+        s_axil_wvalid  = 0;
+        if (write_now != null && !write_address_done) begin
+            if (write_aw_wait > 0)
+                write_aw_wait--;
+            else begin
+                s_axil_awvalid = 1;
+                s_axil_awaddr  = write_now.address;
+            end
+        end
+        if (write_now != null && !write_data_done) begin
+            if (write_w_wait > 0)
+                write_w_wait--;
+            else begin
+                s_axil_wvalid = 1;
+                s_axil_wdata  = write_now.data;
+                s_axil_wstrb  = write_now.strobe;
+            end
+        end
+        if (!s_axil_awvalid)
+            s_axil_awaddr = $urandom;
+        if (!s_axil_wvalid) begin
+            s_axil_wdata = $urandom;
+            s_axil_wstrb = $urandom;
+        end
+        s_axil_bready = write_now != null && write_address_done && write_data_done && write_resp_wait == 0;
+        if (write_now != null && write_address_done && write_data_done && write_response_seen && write_resp_wait > 0)
+            write_resp_wait--;
+    endfunction
+
+    function automatic void monitor_axi();
+        longint at_edge = cycle + 1;
+
+        // AXI reset
+        if (axil_rst_n != last_axil_rst_n) begin
+            if (!axil_rst_n)
+                axil_fall_cycle = cycle;
+            else
+                axil_rise_cycle = cycle;
+            last_axil_rst_n = axil_rst_n;
+            rvalid_stall = 0;
+            bvalid_stall = 0;
+        end
+        if (!axil_rst_n && cycle >= axil_fall_cycle + 5) begin
+            if (s_axil_arready !== 1'b0 || s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0)
+                fail("3.2", "AXI ready outputs not low from the 2nd axil_clk edge of the AXI reset");
+            if (s_axil_rvalid !== 1'b0 || s_axil_bvalid !== 1'b0)
+                fail("3.2", "AXI response valid during the AXI reset");
+            axil_judged = 1;
+            return;
+        end
+        if (!axil_rst_n)
+            return;
+
+        // Response stability
+        if (rvalid_stall && (s_axil_rvalid !== 1'b1 || {s_axil_rresp, s_axil_rdata} !== rvalid_held))
+            fail("9.2", "read response changed before rready");
+        if (bvalid_stall && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== bvalid_held))
+            fail("9.2", "write response changed before bready");
+        rvalid_stall = s_axil_rvalid === 1'b1 && !s_axil_rready;
+        bvalid_stall = s_axil_bvalid === 1'b1 && !s_axil_bready;
+        rvalid_held  = {s_axil_rresp, s_axil_rdata};
+        bvalid_held  = s_axil_bresp;
+
+        // Read channel
+        if (s_axil_arvalid && s_axil_arready === 1'b1) begin
+            read_address_done    = 1;
+            read_now.address_edge = at_edge;
+        end
+        if (s_axil_rvalid === 1'b1) begin
+            if (read_now == null || !read_address_done) begin
+                if (cycle > axil_rise_cycle + 2)
+                    fail("9.2", "rvalid with no read outstanding");
+            end else begin
+                if (!read_response_seen)
+                    read_now.response_edge = cycle;
+                read_response_seen = 1;
+                if (s_axil_rready) begin
+                    read_now.read_data = s_axil_rdata;
+                    read_now.response  = s_axil_rresp;
+                    read_now.done_edge = at_edge;
+                    read_now.done      = 1;
+                    finished_reads.push_back(read_now);
+                    read_now = null;
+                end
+            end
+        end
+
+        // Write channel
+        if (s_axil_awvalid && s_axil_awready === 1'b1) begin
+            write_address_done = 1;
+            write_now.address_edge = at_edge;
+        end
+        if (s_axil_wvalid && s_axil_wready === 1'b1) begin
+            write_data_done = 1;
+            write_now.data_edge = at_edge;
+        end
+        if (write_now != null && write_address_done && write_data_done) begin
+            if (!write_now.accepted) begin
+                write_now.accepted = 1;
+                if ((write_now.address & 16'hFFFC) == ADDR_CONTROL && write_now.strobe[0] && write_now.data[0])
+                    request_clear(write_now.address_edge > write_now.data_edge ? write_now.address_edge
+                                                                                : write_now.data_edge);
+            end
+        end
+        if (s_axil_bvalid === 1'b1) begin
+            if (write_now == null || !write_address_done || !write_data_done) begin
+                if (cycle > axil_rise_cycle + 2)
+                    fail("9.2", "bvalid with no write outstanding");
+            end else begin
+                if (!write_response_seen)
+                    write_now.response_edge = cycle;
+                write_response_seen = 1;
+                if (s_axil_bready) begin
+                    write_now.response  = s_axil_bresp;
+                    write_now.done_edge = at_edge;
+                    write_now.done      = 1;
+                    finished_writes.push_back(write_now);
+                    write_now = null;
+                end
+            end
+        end
+
+        // Request watchdog
+        if (read_now != null) begin
+            if (cycle - read_now.start_edge > 4000) begin
+                fail("9.2", $sformatf("read of %04h got no response", read_now.address));
+                read_now.done = 1;
+                read_now.dropped = 1;
+                read_now = null;
+            end
+        end
+        if (write_now != null) begin
+            if (cycle - write_now.start_edge > 4000) begin
+                fail("9.2", $sformatf("write of %04h got no response", write_now.address));
+                write_now.done = 1;
+                write_now.dropped = 1;
+                write_now = null;
+            end
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Unknown outputs
+    // ------------------------------------------------------------------------
+    function automatic void check_known();
+        if (!outputs_judged)
+            return;
+        if (!core_in_reset || cycle >= core_fall_cycle + 2) begin
+            if ($isunknown(s_axis_tready) || $isunknown(evt_valid))
+                fail("2", $sformatf("stream ready or event valid is unknown (%b %b)", s_axis_tready, evt_valid));
+            if (evt_valid === 1'b1 && $isunknown(evt_data))
+                fail("2", "evt_data is unknown while evt_valid is high");
+        end
+        if (axil_judged && axil_rst_n && !axil_edge) begin
+            if ($isunknown({s_axil_arready, s_axil_awready, s_axil_wready, s_axil_rvalid, s_axil_bvalid}))
+                fail("2", "AXI handshake output is unknown");
+            if (s_axil_rvalid === 1'b1 && $isunknown({s_axil_rdata, s_axil_rresp}))
+                fail("2", "read data is unknown while rvalid is high");
+            if (s_axil_bvalid === 1'b1 && $isunknown(s_axil_bresp))
+                fail("2", "bresp is unknown while bvalid is high");
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Cycle loop
+    // ------------------------------------------------------------------------
+    initial begin
+        forever begin
+            @(posedge clk);
+            cycle++;
+            axil_edge = axil_clk;
+            #(period_ns * 0.1);
+            drive_stream();
+            drive_event_ready();
+            if (axil_edge)
+                drive_axi();
+            scan_in = $urandom;
+            #(period_ns * 0.8);
+            stream_accepted = s_axis_tvalid && (s_axis_tready === 1'b1);
+            if (measure_rate && s_axis_tvalid)
+                offered_cycles++;
+            if (expect_full_rate && s_axis_tvalid && s_axis_tready !== 1'b1 && !core_in_reset)
+                fail("10", "s_axis_tready low under traffic that must run at full rate");
+
+            // Ready when nothing holds it low
+            if (s_axis_tvalid || !evt_ready || core_in_reset || !rst_n || clear_state != CLEAR_IDLE)
+                quiet_since = cycle;
+            else if (cycle - quiet_since > 300 && s_axis_tready !== 1'b1 && !quiet_reported) begin
+                fail("10", "s_axis_tready low on an idle stream with evt_ready high");
+                quiet_reported = 1;
+            end
+            monitor_resets();
+            if (outputs_judged) begin
+                monitor_stream();
+                monitor_events();
+            end
+            if (!evt_ready)
+                ready_low_before = cycle;
+            monitor_clear();
+            if (!axil_edge)
+                monitor_axi();
+            check_known();
+            if (cycle >= max_cycles && !finished) begin
+                fail("watchdog", $sformatf("run not finished after %0d cycles", max_cycles));
+                $display("BENCH FAIL");
+                $finish;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Register read checks
+    // ------------------------------------------------------------------------
+    // Reads are judged at the end of the run, when every segment, record and
+    // reset they overlap is known. Edges near a reset or clear allow either
+    // outcome, and those reads are checked for a response only.
+    function automatic int reset_index_at(longint at_edge);
+        for (int i = resets.size() - 1; i >= 0; i--)
+            if (resets[i].fall_cycle <= at_edge)
+                return i;
+        return 0;
+    endfunction
+
+    // 0 unsure, 1 core register in reset, 2 core register usable
+    function automatic int core_phase(axi_request request);
+        for (int i = 0; i < resets.size(); i++) begin
+            reset_epoch epoch     = resets[i];
+            longint     sweep_end = epoch.sweep_end < 0 ? 64'h7FFFFFFFFFFFFFFF : epoch.sweep_end;
+            if (request.done_edge >= epoch.fall_cycle - 4 && request.start_edge <= sweep_end + 8) begin
+                if (request.address_edge >= epoch.fall_cycle + 8 && request.address_edge <= sweep_end - 8)
+                    return 1;
+                if (request.address_edge <= epoch.fall_cycle - 8 && request.response_edge >= epoch.fall_cycle + 12)
+                    return 1;
+                return 0;
+            end
+        end
+        return 2;
+    endfunction
+
+    function automatic int count_epoch_at(axi_request request);
+        for (int i = 0; i < epochs.size(); i++)
+            if (request.address_edge >= epochs[i].start_edge + 8 &&
+                request.response_edge < epochs[i].end_edge - 2)
+                return i;
+        return -1;
+    endfunction
+
+    // 0 unsure, 1 clear running, 2 no clear
+    function automatic int clear_phase(axi_request request);
+        foreach (clears[i]) begin
+            longint stop = clears[i].end_edge < 0 ? 64'h7FFFFFFFFFFFFFFF : clears[i].end_edge;
+            if (request.done_edge >= clears[i].request_edge - 12 && request.address_edge <= stop + 8) begin
+                if (request.address_edge >= clears[i].request_edge + 8 && request.response_edge <= stop - 8)
+                    return 1;
+                return 0;
+            end
+        end
+        return 2;
+    endfunction
+
+    function automatic void check_counter(axi_request request, int connection, bit upper);
+        int         epoch_index = count_epoch_at(request);
+        int         low [4];
+        int         high[4];
+        logic [31:0] low_word, high_word;
+        if (epoch_index < 0)
+            return;
+        counters_checked++;
+        for (int i = 0; i < 4; i++) begin
+            low[i] = 0;
+            high[i] = 0;
+        end
+        foreach (segments[s]) begin
+            segment_log entry = segments[s];
+            if (entry.epoch_index != epoch_index || entry.connection != connection || !entry.complete)
+                continue;
+            for (int i = 0; i < 4; i++) begin
+                if (entry.first_edge <= request.response_edge)
+                    high[i] += entry.increments[i];
+                if (entry.last_record_edge >= 0 && entry.delivered == entry.records &&
+                    entry.last_record_edge <= request.address_edge - 64)
+                    low[i] += entry.increments[i];
+            end
+        end
+        for (int i = 0; i < 4; i++) begin
+            if (low[i] > 16'hFFFF) low[i] = 16'hFFFF;
+            if (high[i] > 16'hFFFF) high[i] = 16'hFFFF;
+        end
+        for (int half = 0; half < 2; half++) begin
+            int index = upper ? (half ? COUNT_STAMP : COUNT_CORRUPTION) : (half ? COUNT_DUPLICATE : COUNT_GAP);
+            int value = request.read_data[16*half +: 16];
+            if (value < low[index] || value > high[index])
+                fail("8", $sformatf("COUNT%0d(%0d) %s reads %0d, expected %0d to %0d (AR at %0d)",
+                                    upper, connection, counter_name(index), value, low[index], high[index],
+                                    request.address_edge));
+        end
+    endfunction
+
+    function automatic void check_read(axi_request request);
+        logic [15:0] address = request.address & 16'hFFFC;
+        int          phase   = core_phase(request);
+        bit          counter = address >= ADDR_COUNT && address < ADDR_COUNT_END;
+        bit          mapped  = address <= ADDR_SEGMENTS || counter;
+        string       name    = $sformatf("read of %04h", request.address);
+
+        if (request.dropped)
+            return;
+        if (!mapped) begin
+            if (request.response != RESP_DECERR || request.read_data != 0)
+                fail("9.1", $sformatf("%s: unmapped, got %08h resp %0d", name, request.read_data, request.response));
+            return;
+        end
+        if (address == ADDR_ID) begin
+            if (request.response != RESP_OKAY || request.read_data != ID_VALUE)
+                fail("9.1", $sformatf("%s: ID, got %08h resp %0d", name, request.read_data, request.response));
+            return;
+        end
+        if (phase == 1) begin
+            if (request.response != RESP_SLVERR)
+                fail("9.2", $sformatf("%s in core reset or sweep: resp %0d, expected SLVERR", name, request.response));
+            return;
+        end
+        if (phase == 0) begin
+            if (request.response != RESP_SLVERR && request.response != RESP_OKAY)
+                fail("9.2", $sformatf("%s near a core reset: resp %0d", name, request.response));
+            return;
+        end
+
+        if (counter) begin
+            int cphase = clear_phase(request);
+            if (cphase == 1 && request.response != RESP_SLVERR)
+                fail("9.2", $sformatf("%s during a clear: resp %0d, expected SLVERR", name, request.response));
+            if (cphase == 2 && request.response != RESP_OKAY)
+                fail("9.2", $sformatf("%s: resp %0d, expected OKAY", name, request.response));
+            if (cphase == 2 && request.response == RESP_OKAY)
+                check_counter(request, (address - ADDR_COUNT) >> 3, address[2]);
+            return;
+        end
+
+        if (request.response != RESP_OKAY) begin
+            fail("9.2", $sformatf("%s: resp %0d, expected OKAY", name, request.response));
+            return;
+        end
+        case (address)
+            ADDR_CONTROL, ADDR_STATUS: begin
+                int   cphase = clear_phase(request);
+                int   resync = status_resync(request);
+                if (request.read_data[31:2] != 0 || (address == ADDR_CONTROL && request.read_data[1]))
+                    fail("9.1", $sformatf("%s: unused bits set, %08h", name, request.read_data));
+                if (cphase != 0 && request.read_data[0] != (cphase == 1))
+                    fail("9.1/11", $sformatf("%s: CLEAR/CLEARING reads %0d, expected %0d", name,
+                                             request.read_data[0], cphase == 1));
+                if (address == ADDR_STATUS && resync >= 0 && request.read_data[1] != resync)
+                    fail("6.5/9.1", $sformatf("%s: RESYNC reads %0d, expected %0d", name, request.read_data[1], resync));
+            end
+            ADDR_RECORDS:  check_totals(request, 1);
+            ADDR_SEGMENTS: check_totals(request, 0);
+            default: ;
+        endcase
+    endfunction
+
+    // -1 when either value is allowed
+    function automatic int status_resync(axi_request request);
+        reset_epoch epoch = resets[reset_index_at(request.address_edge)];
+        if (epoch.sweep_end < 0 || request.address_edge < epoch.sweep_end + 8)
+            return -1;
+        if (epoch.resync_first_edge < 0 || request.response_edge < epoch.resync_first_edge - 8)
+            return 1;
+        if (request.address_edge > epoch.resync_last_edge + 64)
+            return 0;
+        return -1;
+    endfunction
+
+    function automatic void check_totals(axi_request request, bit records);
+        int         index = reset_index_at(request.address_edge);
+        reset_epoch epoch = resets[index];
+        longint     low   = 0, high = 0;
+        if (epoch.sweep_end < 0 || request.address_edge < epoch.sweep_end + 8)
+            return;
+        if (index + 1 < resets.size() && request.done_edge >= resets[index + 1].fall_cycle - 4)
+            return;
+        foreach (segments[s]) begin
+            segment_log entry = segments[s];
+            if (entry.reset_index != index)
+                continue;
+            if (entry.first_edge <= request.response_edge)
+                high += records ? entry.records : 1;
+            if (!records && !entry.discarded && entry.complete && entry.last_edge <= request.address_edge - 64)
+                low++;
+        end
+        if (records)
+            foreach (epoch.delivered[i])
+                if (epoch.delivered[i] <= request.address_edge - 64)
+                    low++;
+        if (request.read_data < low || request.read_data > high)
+            fail("9.1", $sformatf("%s reads %0d, expected %0d to %0d", records ? "RECORDS" : "SEGMENTS",
+                                  request.read_data, low, high));
+    endfunction
+
+    function automatic void check_write(axi_request request);
+        logic [15:0] address = request.address & 16'hFFFC;
+        bit          counter = address >= ADDR_COUNT && address < ADDR_COUNT_END;
+        bit          mapped  = address <= ADDR_SEGMENTS || counter;
+        int          phase   = core_phase(request);
+        if (request.dropped)
+            return;
+        if (!mapped) begin
+            if (request.response != RESP_DECERR)
+                fail("9.1", $sformatf("write of %04h: unmapped, resp %0d", request.address, request.response));
+        end else if (address == ADDR_ID || phase == 2 && !counter) begin
+            if (request.response != RESP_OKAY)
+                fail("9.1", $sformatf("write of %04h: resp %0d, expected OKAY", request.address, request.response));
+        end else if (phase == 1 && request.response != RESP_SLVERR) begin
+            fail("9.2", $sformatf("write of %04h in core reset: resp %0d, expected SLVERR", request.address, request.response));
+        end else if (counter && phase == 2 && clear_phase(request) == 2 && request.response != RESP_OKAY) begin
+            fail("9.1", $sformatf("write of %04h: resp %0d, expected OKAY", request.address, request.response));
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Test helpers
+    // ------------------------------------------------------------------------
+    task automatic cycles(int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic send(stream_item item);
+        send_queue.push_back(item);
+    endtask
+
+    task automatic send_and_wait(stream_item item);
+        send_queue.push_back(item);
+        wait_stream();
+    endtask
+
+    task automatic wait_stream();
+        while (stream_busy())
+            @(posedge clk);
+    endtask
+
+    task automatic keep_fed(int depth);
+        while (send_queue.size() >= depth)
+            @(posedge clk);
+    endtask
+
+    // Stream idle, every expected record delivered, then the given idle time
+    task automatic drain(int idle = 80);
+        longint start = cycle;
+        wait_stream();
+        while ((expected_queue.size() > 0 || partial_beats > 0 || actual_queue.size() > 0) && cycle - start < 20000)
+            @(posedge clk);
+        cycles(40);
+        predict_all();
+        while (expected_queue.size() > 0 && cycle - start < 20000)
+            @(posedge clk);
+        cycles(idle);
+    endtask
+
+    task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                            input int ready_delay = 0, input int address_delay = 0);
+        axi_request request = new();
+        request.address       = address;
+        request.ready_delay   = ready_delay;
+        request.address_delay = address_delay;
+        read_queue.push_back(request);
+        while (!request.done)
+            @(posedge clk);
+        data     = request.read_data;
+        response = request.dropped ? 2'bxx : request.response;
+    endtask
+
+    task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             output logic [1:0] response, input int address_delay = 0, input int data_delay = 0,
+                             input int ready_delay = 0);
+        axi_request request = new();
+        request.write         = 1;
+        request.address       = address;
+        request.data          = data;
+        request.strobe        = strobe;
+        request.address_delay = address_delay;
+        request.data_delay    = data_delay;
+        request.ready_delay   = ready_delay;
+        write_queue.push_back(request);
+        while (!request.done)
+            @(posedge clk);
+        response = request.dropped ? 2'bxx : request.response;
+    endtask
+
+    task automatic read_check(input logic [15:0] address, input logic [31:0] expected, input logic [1:0] expected_response,
+                              input string section);
+        logic [31:0] data;
+        logic [1:0]  response;
+        axi_read(address, data, response);
+        if (response !== expected_response || data !== expected)
+            fail(section, $sformatf("read of %04h: %08h resp %0d, expected %08h resp %0d", address, data, response,
+                                    expected, expected_response));
+    endtask
+
+    // Background register polling
+    bit            polling = 0;
+    int            poll_connections[$];
+
+    task automatic poll_registers();
+        logic [31:0] data;
+        logic [1:0]  response;
+        while (polling) begin
+            int          pick = $urandom_range(99);
+            logic [15:0] address;
+            if (pick < 60 && poll_connections.size() > 0)
+                address = ADDR_COUNT + 8 * poll_connections[$urandom_range(poll_connections.size() - 1)] + 4 * $urandom_range(1);
+            else if (pick < 75)
+                address = ADDR_STATUS;
+            else if (pick < 85)
+                address = ADDR_RECORDS;
+            else if (pick < 95)
+                address = ADDR_SEGMENTS;
+            else
+                address = ADDR_ID;
+            axi_read(address, data, response, $urandom_range(3) == 0 ? $urandom_range(4) : 0);
+        end
+    endtask
+
+    task automatic core_reset(int length = 8);
+        @(posedge clk);
+        #(period_ns * 0.1);
+        rst_n = 1'b0;
+        repeat (length) @(posedge clk);
+        #(period_ns * 0.1);
+        rst_n = 1'b1;
+    endtask
+
+    task automatic axil_reset(int length = 4);
+        @(posedge axil_clk);
+        #(period_ns * 0.1);
+        axil_rst_n = 1'b0;
+        repeat (length) @(posedge axil_clk);
+        #(period_ns * 0.1);
+        axil_rst_n = 1'b1;
+    endtask
+
+    task automatic wait_sweep();
+        longint start = cycle;
+        cycles(4);
+        while ((sweeping || core_in_reset) && cycle - start < 2000)
+            @(posedge clk);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Traffic
+    // ------------------------------------------------------------------------
+    connection_stream streams[CONNECTIONS];
+
+    function automatic connection_stream stream_of(int connection);
+        if (streams[connection] == null) begin
+            streams[connection] = new();
+            streams[connection].index         = connection;
+            streams[connection].offset_base   = $urandom;
+            streams[connection].sequence_base = $urandom;
+        end
+        return streams[connection];
+    endfunction
+
+    // Random good segment of new data on one connection
+    function automatic stream_item next_segment(connection_stream stream, int max_chunks = 18);
+        int          lengths[$] = random_lengths(max_chunks);
+        stream_item  item = build_segment(stream, stream.next, lengths);
+        stream.next += item.data.size();
+        return item;
+    endfunction
+
+    function automatic void corrupt_random(stream_item item);
+        int kind = $urandom_range(6);
+        int at;
+        case (kind)
+            0, 1: begin
+                at = STAMP_BYTES + $urandom_range(item.data.size() - STAMP_BYTES - 1);
+                flip_byte(item, at, 8'(1 << $urandom_range(7)));
+            end
+            2: flip_byte(item, 12 + $urandom_range(3), 8'(1 << $urandom_range(7)));
+            3: flip_byte(item, 4 + $urandom_range(3), 8'(1 << $urandom_range(7)));
+            4: flip_byte(item, 8 + $urandom_range(3), 8'(1 << $urandom_range(7)));
+            5: flip_byte(item, $urandom_range(1), 8'(1 << $urandom_range(7)));
+            6: flip_byte(item, 3, 8'h10);
+        endcase
+    endfunction
+
+    // Mixed traffic: ordering events and rare errors, spread over connections
+    int  mix_beats                   = 0;
+    longint mix_settle [CONNECTIONS] = '{default: 0};
+
+    task automatic mixed_traffic(int beats, int connection_list[$], int event_percent, int error_percent,
+                                 int max_chunks = 18, bit idle_gaps = 0);
+        int sent = 0;
+        while (sent < beats) begin
+            int               connection = connection_list[$urandom_range(connection_list.size() - 1)];
+            connection_stream stream     = stream_of(connection);
+            stream_item       item;
+            int               pick       = $urandom_range(99);
+            bit               restricted = !stream.started || mix_beats < mix_settle[connection];
+
+            if (!stream.started || restricted) begin
+                item = next_segment(stream, max_chunks);
+                if (!stream.started)
+                    mix_settle[connection] = mix_beats + item.beats() + INIT_WINDOW + 2;
+                else
+                    mix_settle[connection] = mix_beats + item.beats() + INIT_WINDOW + 2;
+                stream.started = 1;
+            end else if (pick < event_percent) begin
+                int lengths[$] = random_lengths($urandom_range(4, 1));
+                int total      = 0;
+                foreach (lengths[i]) total += lengths[i];
+                case ($urandom_range(3))
+                    0: begin
+                        // gap ahead, hole filled later
+                        int skip = 64 * $urandom_range(1, 30);
+                        if (!stream.hole_pending) begin
+                            stream.hole_pending = 1;
+                            stream.hole_start   = stream.next;
+                            stream.hole_length  = skip;
+                        end
+                        item = build_segment(stream, stream.next + skip, lengths);
+                        stream.next += skip + total;
+                    end
+                    1: begin
+                        if (stream.hole_pending) begin
+                            int fill[$] = split_length(stream.hole_length);
+                            item = build_segment(stream, stream.hole_start, fill);
+                            stream.hole_pending = 0;
+                        end else begin
+                            item = build_segment(stream, stream.next - total, lengths);
+                        end
+                    end
+                    2: item = build_segment(stream, stream.next - $urandom_range(total + 2000, 1), lengths);
+                    3: item = build_segment(stream, stream.next - total - $urandom_range(4000), lengths);
+                endcase
+            end else begin
+                item = next_segment(stream, max_chunks);
+            end
+            if ($urandom_range(99) < error_percent && !restricted)
+                corrupt_random(item);
+            if (idle_gaps)
+                random_gaps(item, 10, 6);
+            mix_beats += item.beats();
+            sent += item.beats();
+            keep_fed(4);
+            send(item);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Tests
+    // ------------------------------------------------------------------------
+    // Reference model against known values
+    function automatic void check_model();
+        string       text     = "123456789";
+        logic [31:0] crc      = 32'hFFFFFFFF;
+        logic [30:0] seeds[3] = '{31'h0000_0001, 31'h5A5A_1234, 31'h7FFF_FFFF};
+        logic [7:0]  data[];
+        pv_model     scratch = new();
+        pv_outcome   outcome;
+
+        foreach (text[i])
+            crc = crc32c_byte(crc, text[i]);
+        if ((crc ^ 32'hFFFFFFFF) != 32'hE3069283)
+            fail("4.2", $sformatf("model CRC-32C check value %08h", crc ^ 32'hFFFFFFFF));
+
+        // Byte-wise PRBS-31 against the bit recurrence
+        foreach (seeds[s]) begin
+            bit          bits[$];
+            logic [30:0] state = prbs_seed({1'b0, seeds[s]});
+            for (int n = 0; n < 31; n++)
+                bits.push_back(seeds[s][n]);
+            for (int n = 31; n < 8 * 600; n++)
+                bits.push_back(bits[n - 31] ^ bits[n - 28]);
+            for (int k = 0; k < 600; k++) begin
+                logic [7:0] expected;
+                for (int i = 0; i < 8; i++)
+                    expected[i] = bits[8 * k + i];
+                if (state[7:0] != expected) begin
+                    fail("4.3", $sformatf("model PRBS-31 byte %0d of seed %08h", k, seeds[s]));
+                    break;
+                end
+                state = prbs_advance(state);
+            end
+        end
+        if (prbs_seed(32'h80000000) != 31'h7FFFFFFF)
+            fail("4.3", "model seed of zero");
+
+        // A built chunk passes every check
+        data = new[192];
+        build_chunk(data, 0, 192, 10'd5, 32'h1234, 32'h80000000);
+        outcome = scratch.predict(data, 10'd5, 32'h80000000);
+        if (outcome.records.size() != 1 || record_flagged(outcome.records[0]))
+            fail("5.2", "model flags a good chunk");
+        data[100] ^= 8'h04;
+        outcome = scratch.predict(data, 10'd5, 32'h80000000);
+        if (!outcome.records[0].err_pattern || !outcome.records[0].err_crc || outcome.records[0].first_bad != 100)
+            fail("5.2", "model misses a pattern fault");
+    endfunction
+
+    task automatic start_up();
+        int delay = $urandom_range(3);
+        cycles(12 + delay);
+        #(period_ns * 0.1);
+        axil_rst_n = 1'b1;
+        cycles(2);
+        #(period_ns * 0.1);
+        rst_n = 1'b1;
+        wait_sweep();
+        axil_judged = 1;
+        cycles(4);
+    endtask
+
+    task automatic test_workload();
+        int connection_list[$];
+        for (int i = 0; i < 48; i++)
+            connection_list.push_back($urandom_range(CONNECTIONS - 1));
+        for (int i = 0; i < 8; i++) begin
+            connection_stream stream = stream_of(connection_list[i]);
+            stream.offset_base   = 32'hFFFFFFFF - $urandom_range(30000);
+            stream.sequence_base = 32'hFFFFFFFF - $urandom_range(30000);
+        end
+        poll_connections = connection_list;
+        polling = 1;
+        fork
+            poll_registers();
+        join_none
+        keep_fed(1);
+        mixed_traffic(400, connection_list, 0, 0, 4);
+        wait_stream();
+        measure_rate = 1;
+        expect_full_rate = 1;
+        mixed_traffic(26000, connection_list, 6, 3);
+        wait_stream();
+        measure_rate = 0;
+        expect_full_rate = 0;
+        polling = 0;
+        drain();
+        $display("FIGURE throughput_gbps %0.1f", offered_cycles == 0 ? 0.0 : 256.0 * accepted_beats / offered_cycles);
+        if (offered_cycles == 0 || accepted_beats != offered_cycles)
+            fail("10", $sformatf("%0d beats accepted in %0d offered cycles", accepted_beats, offered_cycles));
+    endtask
+
+    // Every chunk phase and the listed lengths, idle after chunk ends and tlast
+    task automatic test_boundaries();
+        int               lengths_list[$] = '{64, 65, 95, 96, 97, 127, 128, 511, 512};
+        connection_stream stream = stream_of(17);
+        stream_item       item;
+        int               variant = 0;
+
+        item = next_segment(stream, 1);
+        send_and_wait(item);
+        cycles(40);
+        expect_full_rate = 1;
+
+        foreach (lengths_list[l]) begin
+            for (int phase = 0; phase < 32; phase++) begin
+                int lengths[$] = '{64 + phase, lengths_list[l]};
+                int tail       = 0;
+                variant++;
+                case (variant % 4)
+                    0: lengths.push_back(64 + $urandom_range(448));
+                    1: ;
+                    2: tail = $urandom_range(15, 1);
+                    3: tail = 16 + $urandom_range(200);
+                endcase
+                item = build_segment(stream, stream.next, lengths, tail, variant % 2);
+                stream.next += item.data.size();
+                if (variant % 3 != 2)
+                    idle_after_chunk_ends(item, 20);
+                else
+                    random_gaps(item, 30, 8);
+                item.gaps[0] = (variant % 5 == 0) ? 0 : $urandom_range(20);
+                keep_fed(2);
+                send(item);
+            end
+        end
+
+        // Lengths at random phases, back to back
+        for (int i = 0; i < 120; i++) begin
+            int lengths[$];
+            int count = $urandom_range(6, 1);
+            for (int c = 0; c < count; c++)
+                lengths.push_back(lengths_list[$urandom_range(lengths_list.size() - 1)]);
+            item = build_segment(stream, stream.next, lengths, $urandom_range(3) == 0 ? $urandom_range(40, 1) : 0,
+                                 $urandom_range(1));
+            stream.next += item.data.size();
+            if (i % 2)
+                random_gaps(item, 20, 3);
+            keep_fed(2);
+            send(item);
+        end
+        wait_stream();
+        expect_full_rate = 0;
+        drain();
+    endtask
+
+    // Segments of 9,216 bytes, each record checked for latency
+    task automatic test_long();
+        int               chunk_sizes[$] = '{64, 65, 100, 300, 512};
+        connection_stream stream = stream_of(300);
+        stream_item       item;
+
+        send_and_wait(next_segment(stream, 2));
+        cycles(40);
+        expect_full_rate = 1;
+        foreach (chunk_sizes[c]) begin
+            int lengths[$];
+            int total = 0;
+            while (total + chunk_sizes[c] <= SEGMENT_MAX) begin
+                lengths.push_back(chunk_sizes[c]);
+                total += chunk_sizes[c];
+            end
+            item = build_segment(stream, stream.next, lengths);
+            stream.next += item.data.size();
+            send(item);
+        end
+
+        // Mixed lengths filling the segment exactly
+        for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+            int pattern[4] = '{65, 100, 300, 512};
+            int lengths[$];
+            int total = 0;
+            int k     = 0;
+            while (SEGMENT_MAX - total >= 64 + 512) begin
+                lengths.push_back(pattern[k % 4]);
+                total += pattern[k % 4];
+                k++;
+            end
+            lengths.push_back(SEGMENT_MAX - total - 64 * (SEGMENT_MAX - total > 512));
+            if (SEGMENT_MAX - total > 512)
+                lengths.push_back(64);
+            item = build_segment(stream, stream.next, lengths);
+            stream.next += item.data.size();
+            if (repeat_index == 1) begin
+                corrupt_random(item);
+                idle_after_chunk_ends(item, 6);
+            end
+            send(item);
+        end
+
+        // A second connection right behind
+        begin
+            connection_stream other = stream_of(301);
+            int lengths[$];
+            for (int i = 0; i < 144; i++)
+                lengths.push_back(64);
+            send(next_segment(other, 1));
+            wait_stream();
+            cycles(40);
+            item = build_segment(other, other.next, lengths);
+            other.next += item.data.size();
+            send(item);
+            item = build_segment(stream, stream.next, lengths);
+            stream.next += item.data.size();
+            send(item);
+        end
+        wait_stream();
+        expect_full_rate = 0;
+        drain();
+    endtask
+
+    // One segment at a given stream position, relative to the connection start
+    task automatic send_at(connection_stream stream, logic [31:0] position, int lengths[$], int idle_before = 0);
+        stream_item item = build_segment(stream, position, lengths);
+        item.gaps[0] = idle_before;
+        send(item);
+    endtask
+
+    task automatic test_ordering();
+        connection_stream stream;
+        int               lengths[$];
+
+        // Every row of the update table, one connection
+        stream = stream_of(5);
+        send_at(stream, 0,    '{128, 128});
+        wait_stream();
+        cycles(40);
+        send_at(stream, 256,  '{256});                 // in order, no range
+        send_at(stream, 0,    '{128});                 // duplicate
+        send_at(stream, 384,  '{64, 128, 128});        // duplicate, overlap, in order
+        send_at(stream, 1024, '{128, 128});            // gap, no range
+        send_at(stream, 704,  '{128});                 // in order, range beyond
+        send_at(stream, 960,  '{128});                 // range widened
+        send_at(stream, 864,  '{64});                  // nearer range replaces it
+        send_at(stream, 2000, '{64});                  // beyond the range, ignored
+        send_at(stream, 832,  '{64});                  // fill reaches the range
+        send_at(stream, 928,  '{96, 64});              // in order
+        send_at(stream, 1216, '{64});                  // gap
+        send_at(stream, 1088, '{64, 64});              // hole filled up to the range
+        send_at(stream, 1150, '{64});                  // duplicate
+        send_at(stream, 1088, '{512, 512});            // overlap, then in order
+        wait_stream();
+
+        // Offsets and sequence numbers crossing 2^32
+        stream = stream_of(6);
+        stream.offset_base   = 32'hFFFFFE00;
+        stream.sequence_base = 32'hFFFFFF40;
+        send_at(stream, 0, '{128, 128});
+        wait_stream();
+        cycles(40);
+        send_at(stream, 256, '{512, 64});
+        send_at(stream, 2048, '{128});
+        send_at(stream, 832, '{512, 512, 192});
+        send_at(stream, 100, '{128});
+        send_at(stream, 2176, '{256});
+        wait_stream();
+
+        // Serial comparison across half the number space
+        stream = stream_of(7);
+        send_at(stream, 0, '{64});
+        wait_stream();
+        cycles(40);
+        send_at(stream, 32'h7FFF0000, '{64});         // far gap
+        send_at(stream, 32'h80010000, '{64});         // behind E, duplicate
+        send_at(stream, 64, '{64});
+        send_at(stream, 32'h7FFFFFC0, '{64});
+        wait_stream();
+
+        // Back-to-back minimum segments of one connection
+        stream = stream_of(9);
+        send_at(stream, 0, '{64});
+        wait_stream();
+        cycles(40);
+        stream.next = 64;
+        expect_full_rate = 1;
+        for (int i = 0; i < 200; i++) begin
+            send(build_segment(stream, stream.next, '{64}));
+            stream.next += 64;
+        end
+        for (int i = 0; i < 300; i++) begin
+            int pick = $urandom_range(9);
+            logic [31:0] position;
+            case (pick)
+                0, 1:    position = stream.next - 64 * $urandom_range(6, 1);
+                2:       position = stream.next + 64 * $urandom_range(4, 1);
+                3:       position = stream.next - 32;
+                default: position = stream.next;
+            endcase
+            send(build_segment(stream, position, $urandom_range(3) ? '{64} : '{96}));
+            if (pick >= 3)
+                stream.next = position + ($urandom_range(1) ? 64 : 0);
+            keep_fed(4);
+        end
+        wait_stream();
+        expect_full_rate = 0;
+
+        // One bank: connections 8, 12, 16 and 20 alternate
+        for (int c = 0; c < 4; c++) begin
+            send(next_segment(stream_of(8 + 4 * c), 1));
+            cycles(1);
+        end
+        wait_stream();
+        cycles(40);
+        expect_full_rate = 1;
+        for (int i = 0; i < 400; i++) begin
+            stream = stream_of(8 + 4 * (i % 4));
+            send(build_segment(stream, stream.next, '{64}));
+            stream.next += 64;
+            keep_fed(4);
+        end
+        for (int i = 0; i < 200; i++) begin
+            stream = stream_of(8 + 4 * $urandom_range(3));
+            send(build_segment(stream, stream.next, '{64}));
+            stream.next += 64;
+            keep_fed(4);
+        end
+        wait_stream();
+        expect_full_rate = 0;
+
+        // New connections, the second segment inside the initialization window
+        for (int c = 0; c < 24; c++) begin
+            stream = stream_of(600 + 7 * c);
+            send(next_segment(stream, 2));
+            if (c % 2)
+                send(next_segment(stream, 1));
+            if (c % 3 == 0)
+                send(next_segment(stream, 1));
+        end
+        wait_stream();
+        drain();
+        for (int row = 0; row < 8; row++)
+            if (update_rows[row] == 0)
+                fail("6.2", $sformatf("bench coverage: update row %0d never taken", row));
+    endtask
+
+    task automatic test_corruption();
+        connection_stream stream = stream_of(40);
+        stream_item       item;
+
+        send_and_wait(next_segment(stream, 1));
+        cycles(40);
+        expect_full_rate = 1;
+
+        // First bad byte at every pattern position
+        for (int at = STAMP_BYTES; at < 512; at++) begin
+            int lengths[$];
+            int lead = 64 + (at * 7) % 32;
+            lengths = '{lead, 512};
+            item = build_segment(stream, stream.next, lengths);
+            stream.next += item.data.size();
+            flip_byte(item, lead + at, 8'(1 << (at % 8)));
+            if (at % 5 == 0 && at + 1 < 512)
+                flip_byte(item, lead + at + 1 + $urandom_range(510 - at), 8'h81);
+            if (at % 4 == 0)
+                idle_after_chunk_ends(item, 2);
+            keep_fed(3);
+            send(item);
+        end
+
+        // CRC field alone, and pattern faults in short chunks
+        for (int i = 0; i < 40; i++) begin
+            item = build_segment(stream, stream.next, '{64 + $urandom_range(448)});
+            stream.next += item.data.size();
+            if (i % 2)
+                flip_byte(item, 12 + i % 4, 8'(1 << (i % 8)));
+            else
+                flip_byte(item, STAMP_BYTES + $urandom_range(47), 8'hFF);
+            keep_fed(3);
+            send(item);
+        end
+
+        // Stamp fields of single-chunk segments, good segments after each
+        for (int i = 0; i < 60; i++) begin
+            int length = 64 + 32 * $urandom_range(14);
+            item = build_segment(stream, stream.next, '{length});
+            stream.next += length;
+            case (i % 5)
+                0: flip_byte(item, 4 + $urandom_range(3), 8'(1 << $urandom_range(7)));
+                1: flip_byte(item, 6, 8'h10);
+                2: flip_byte(item, 8 + $urandom_range(3), 8'(1 << $urandom_range(7)));
+                3: flip_byte(item, 1 + $urandom_range(1), 8'(1 << $urandom_range(7)));
+                4: flip_byte(item, 0, 8'(1 << $urandom_range(1)));
+            endcase
+            send(item);
+            for (int k = 0; k < 2; k++)
+                send(next_segment(stream, 3));
+            keep_fed(3);
+        end
+
+        // Corrupted first stamp of connections not seen
+        wait_stream();
+        expect_full_rate = 0;
+        for (int c = 0; c < 16; c++) begin
+            connection_stream fresh = stream_of(700 + c);
+            item = build_segment(fresh, fresh.next, '{128, 128});
+            fresh.next += item.data.size();
+            case (c % 4)
+                0: flip_byte(item, 8, 8'h01);
+                1: flip_byte(item, 0, 8'h04);
+                2: flip_byte(item, 40, 8'h20);
+                3: flip_byte(item, 13, 8'h02);
+            endcase
+            send(item);
+            send(next_segment(fresh, 2));
+            cycles(20);
+        end
+        wait_stream();
+        cycles(40);
+        for (int c = 0; c < 16; c++)
+            send(next_segment(stream_of(700 + c), 2));
+
+        // Pattern seeds of zero
+        begin
+            connection_stream zero = stream_of(41);
+            zero.sequence_base = 32'h7FFFFF00;
+            send(build_segment(zero, 0, '{256}));
+            wait_stream();
+            cycles(40);
+            send(build_segment(zero, 256, '{128}));
+            item = build_segment(zero, 384, '{256});
+            flip_byte(item, STAMP_BYTES + 200, 8'h40);
+            send(item);
+            zero.sequence_base = 32'hFFFFFF00;
+            send(build_segment(zero, 32'h80000000 + 640, '{256, 128}));
+        end
+
+        // Random faults anywhere
+        for (int i = 0; i < 150; i++) begin
+            item = next_segment(stream, 6);
+            repeat ($urandom_range(3, 1))
+                flip_byte(item, $urandom_range(item.data.size() - 1), 8'(1 << $urandom_range(7)));
+            keep_fed(3);
+            send(item);
+        end
+        drain();
+    endtask
+
+    task automatic test_framing();
+        connection_stream stream = stream_of(50);
+        stream_item       item;
+
+        send_and_wait(next_segment(stream, 1));
+        cycles(40);
+
+        // Magic and length at chunk 0 and later chunks
+        for (int i = 0; i < 48; i++) begin
+            int lengths[$] = random_lengths(4);
+            int at         = 0;
+            int victim     = $urandom_range(lengths.size() - 1);
+            item = build_segment(stream, stream.next, lengths);
+            stream.next += item.data.size();
+            for (int c = 0; c < victim; c++)
+                at += lengths[c];
+            case (i % 6)
+                0: flip_byte(item, at + 3, 8'(1 << $urandom_range(7)));
+                1: put_length(item, at, $urandom_range(63));
+                2: put_length(item, at, 513 + $urandom_range(510));
+                3: begin
+                    put_length(item, at, 1023);
+                    flip_byte(item, at + 3, 8'h80);
+                end
+                4: put_length(item, at, 63 + 450 * $urandom_range(1));
+                5: put_length(item, at, 64 + $urandom_range(448));
+            endcase
+            if (i % 3 == 0)
+                idle_after_chunk_ends(item, 3);
+            send(item);
+        end
+
+        // Chunks that do not fit and short remainders
+        for (int i = 0; i < 60; i++) begin
+            int lengths[$] = random_lengths(3);
+            item = build_segment(stream, stream.next, lengths, (i % 3 == 0) ? $urandom_range(15, 1) :
+                                 (i % 3 == 1) ? 16 + $urandom_range(60) : 16 + $urandom_range(495),
+                                 i % 3 != 0);
+            stream.next += item.data.size();
+            if (i % 7 == 0)
+                flip_byte(item, item.data.size() - 1, 8'h01);
+            send(item);
+            keep_fed(3);
+        end
+
+        // Exact lengths around the limits
+        send(build_segment(stream, stream.next, '{64}));
+        stream.next += 64;
+        item = build_segment(stream, stream.next, '{64}, 16, 1);
+        stream.next += item.data.size();
+        send(item);
+
+        // Short segments
+        for (int length = 1; length < 64; length++) begin
+            item = build_segment(stream, stream.next, '{}, length, length % 2);
+            stream.next += length;
+            item.gaps[0] = length % 3;
+            send(item);
+            keep_fed(4);
+        end
+        wait_stream();
+
+        // Back-to-back one-beat segments on one bank
+        for (int i = 0; i < 600; i++) begin
+            stream = stream_of(4 * (i % 5) + 64 * (i % 3));
+            item = build_segment(stream, stream.next, '{}, 1 + $urandom_range(31), $urandom_range(1));
+            stream.next += item.data.size();
+            send(item);
+            keep_fed(8);
+        end
+        wait_stream();
+        cycles(20);
+        for (int i = 0; i < 200; i++) begin
+            item = build_segment(stream_of(4), 0, '{}, 1 + $urandom_range(31), 1);
+            send(item);
+            keep_fed(8);
+        end
+        drain();
+
+        // Stamp counter saturation and record number wrap
+        stream = stream_of(1000);
+        for (int i = 0; i < 65600; i++) begin
+            item = build_segment(stream, 0, '{}, 1 + i % 32);
+            send(item);
+            keep_fed(8);
+        end
+        drain();
+    endtask
+
+    task automatic test_backpressure();
+        int connection_list[$] = '{1, 2, 3, 4, 5, 100, 101, 102, 103, 500, 501, 502};
+        poll_connections = connection_list;
+        polling = 1;
+        fork
+            poll_registers();
+        join_none
+
+        // Event ready toggling every cycle and at random
+        ready_mode = READY_TOGGLE;
+        mixed_traffic(3000, connection_list, 10, 10, 3);
+        ready_mode = READY_RANDOM;
+        ready_percent = 50;
+        mixed_traffic(3000, connection_list, 10, 10, 3);
+        ready_percent = 85;
+        mixed_traffic(2000, connection_list, 10, 10, 3, 1);
+        wait_stream();
+
+        // Queue full
+        fork
+            mixed_traffic(2500, connection_list, 5, 5, 2);
+            begin
+                longint stalled = 0;
+                ready_mode = READY_LOW;
+                repeat (1500) begin
+                    @(posedge clk);
+                    stalled += (s_axis_tready !== 1'b1);
+                end
+                if (stalled < 100)
+                    fail("10", "s_axis_tready stayed high with the event queue full");
+                ready_mode = READY_RANDOM;
+                ready_percent = 5;
+                cycles(1500);
+                ready_mode = READY_HIGH;
+            end
+        join
+        drain();
+
+        // Sustained errors on one connection with polling
+        begin
+            connection_stream stream = stream_of(77);
+            send_and_wait(next_segment(stream, 1));
+            cycles(40);
+            poll_connections = '{77};
+            expect_full_rate = 1;
+            for (int i = 0; i < 600; i++) begin
+                stream_item item;
+                if (i < 300) begin
+                    item = build_segment(stream, stream.next - 64, '{64});
+                end else begin
+                    item = build_segment(stream, stream.next, '{64});
+                    stream.next += 64;
+                    flip_byte(item, STAMP_BYTES + $urandom_range(47), 8'h08);
+                end
+                send(item);
+                keep_fed(4);
+            end
+            wait_stream();
+            expect_full_rate = 0;
+        end
+
+        // Errors on several connections of one bank, polled
+        poll_connections = '{8, 12, 16, 20};
+        for (int i = 0; i < 400; i++) begin
+            connection_stream stream = stream_of(8 + 4 * (i % 4));
+            stream_item item;
+            if (!stream.started) begin
+                item = next_segment(stream, 1);
+                stream.started = 1;
+            end else begin
+                item = build_segment(stream, stream.next, '{64});
+                stream.next += 64;
+                flip_byte(item, 20, 8'h01);
+            end
+            send(item);
+            keep_fed(4);
+        end
+        wait_stream();
+        polling = 0;
+        drain();
+    endtask
+
+    // Counter read with a core or AXI reset at each offset
+    task automatic reset_in_read(bit core, int offset, int connection);
+        logic [31:0] data;
+        logic [1:0]  response;
+        axi_request  request = new();
+        request.address = ADDR_COUNT + 8 * connection + 4 * (offset % 2);
+        read_queue.push_back(request);
+        if (core) begin
+            cycles(offset);
+            core_reset(8);
+        end else begin
+            repeat (offset) @(posedge axil_clk);
+            axil_reset(4);
+        end
+        while (!request.done)
+            @(posedge clk);
+        if (!core) begin
+            // Read at the first axil_clk cycle after the AXI reset
+            axi_request next = new();
+            longint     rise = cycle;
+            next.address = ADDR_COUNT + 8 * connection;
+            read_queue.push_back(next);
+            while (!next.done)
+                @(posedge clk);
+            if (next.address_edge - axil_rise_cycle > 10)
+                fail("3.2", $sformatf("arready took %0d clk cycles after the AXI reset", next.address_edge - axil_rise_cycle));
+        end else begin
+            wait_sweep();
+        end
+    endtask
+
+    task automatic test_resets();
+        int connection_list[$] = '{10, 11, 12, 13, 200, 201, 202, 203};
+        logic [31:0] data;
+        logic [1:0]  response;
+
+        poll_connections = connection_list;
+        polling = 1;
+        fork
+            poll_registers();
+        join_none
+
+        // Each reset alone in mid-traffic, then both
+        for (int round = 0; round < 3; round++) begin
+            fork
+                mixed_traffic(1500, connection_list, 8, 5, 4);
+                begin
+                    cycles(400 + $urandom_range(300));
+                    if (round != 1)
+                        core_reset(8 + $urandom_range(1) * $urandom_range(20));
+                    if (round == 1)
+                        axil_reset(4);
+                    if (round == 2) begin
+                        cycles($urandom_range(5));
+                        axil_reset(4 + $urandom_range(3));
+                    end
+                end
+            join
+            wait_stream();
+            wait_sweep();
+            polling = 0;
+            cycles(60);
+            polling = 1;
+            fork
+                poll_registers();
+            join_none
+        end
+        polling = 0;
+        drain();
+
+        // Status in resync, and a read in the first cycle after the reset
+        fork
+            core_reset(8);
+            begin
+                cycles(9);
+                read_check(ADDR_ID, ID_VALUE, RESP_OKAY, "3.2/9.2");
+            end
+            begin
+                cycles(10);
+                @(posedge axil_clk);
+                read_check(ADDR_STATUS, 32'h0, RESP_SLVERR, "3.2/9.2");
+            end
+        join
+        wait_sweep();
+        cycles(20);
+        read_check(ADDR_STATUS, 32'h2, RESP_OKAY, "6.5");
+        read_check(ADDR_RECORDS, 32'h0, RESP_OKAY, "9.1");
+        send(next_segment(stream_of(10), 2));
+        drain();
+        read_check(ADDR_STATUS, 32'h0, RESP_OKAY, "6.5");
+
+        // Core reset at every cycle of a counter read
+        for (int connection = 0; connection < 2; connection++)
+            send(next_segment(stream_of(connection_list[connection]), 2));
+        drain();
+        for (int offset = 0; offset < 24; offset++) begin
+            reset_in_read(1, offset, connection_list[offset % 2]);
+            send(next_segment(stream_of(connection_list[offset % 2]), 2));
+            drain(70);
+        end
+
+        // AXI reset at every axil_clk cycle of a counter read
+        for (int offset = 0; offset < 12; offset++) begin
+            int connection = connection_list[offset % 4];
+            stream_item item = next_segment(stream_of(connection), 3);
+            corrupt_random(item);
+            send(item);
+            drain(70);
+            reset_in_read(0, offset, connection);
+        end
+
+        // Core reset at every beat of a segment
+        for (int offset = 0; offset < 12; offset++) begin
+            connection_stream stream = stream_of(connection_list[offset % 8]);
+            stream_item       item = build_segment(stream, stream.next, '{64, 96, 64, 96});
+            stream.next += item.data.size();
+            send(item);
+            send(next_segment(stream, 2));
+            while (!presenting)
+                @(posedge clk);
+            cycles(offset);
+            core_reset(8 + offset % 3);
+            wait_stream();
+            wait_sweep();
+            send(next_segment(stream, 2));
+            drain(70);
+        end
+
+        // Both resets together at minimum length, during traffic
+        fork
+            mixed_traffic(800, connection_list, 5, 5, 3);
+            begin
+                cycles(300);
+                fork
+                    core_reset(8);
+                    axil_reset(4);
+                join
+            end
+        join
+        wait_stream();
+        wait_sweep();
+        send(next_segment(stream_of(10), 2));
+        drain();
+    endtask
+
+    task automatic test_registers();
+        logic [31:0] data;
+        logic [1:0]  response;
+        int          connection_list[$] = '{20, 21, 22, 23, 24, 25};
+        logic [15:0] unmapped[$]        = '{16'h0014, 16'h0018, 16'h0020, 16'h0100, 16'h0FFC, 16'h3000,
+                                    16'h3004, 16'h7FF8, 16'h8000, 16'hFFFC, 16'h0016, 16'h3002};
+
+        // Map after a quiet start
+        read_check(ADDR_ID, ID_VALUE, RESP_OKAY, "9.1");
+        read_check(ADDR_ID | 16'h3, ID_VALUE, RESP_OKAY, "9.1");
+        read_check(ADDR_CONTROL, 0, RESP_OKAY, "9.1");
+        read_check(ADDR_STATUS, 32'h2, RESP_OKAY, "6.5/9.1");
+        read_check(ADDR_RECORDS, 0, RESP_OKAY, "9.1");
+        read_check(ADDR_SEGMENTS, 0, RESP_OKAY, "9.1");
+        foreach (unmapped[i]) begin
+            read_check(unmapped[i], 0, RESP_DECERR, "9.1");
+            axi_write(unmapped[i], $urandom, 4'hF, response);
+            if (response !== RESP_DECERR)
+                fail("9.1", $sformatf("write of unmapped %04h: resp %0d", unmapped[i], response));
+        end
+
+        // Traffic, then every register
+        mixed_traffic(2000, connection_list, 10, 10, 3);
+        drain();
+        read_check(ADDR_STATUS, 0, RESP_OKAY, "6.5/9.1");
+        foreach (connection_list[i]) begin
+            axi_read(ADDR_COUNT + 8 * connection_list[i] + 1, data, response);
+            axi_read(ADDR_COUNT + 8 * connection_list[i] + 6, data, response, 3);
+        end
+        axi_read(ADDR_RECORDS, data, response);
+        axi_read(ADDR_SEGMENTS, data, response);
+
+        // Writes to read-only registers
+        axi_write(ADDR_ID, 32'hFFFFFFFF, 4'hF, response);
+        axi_write(ADDR_STATUS, 32'hFFFFFFFF, 4'hF, response, 3, 0);
+        axi_write(ADDR_RECORDS, 32'h12345678, 4'hF, response, 0, 3);
+        axi_write(ADDR_SEGMENTS, 32'h12345678, 4'hF, response, 2, 2, 4);
+        axi_write(ADDR_COUNT + 8 * 20, 32'h0, 4'hF, response, 1, 0, 1);
+        axi_write(ADDR_COUNT + 8 * 21 + 4, 32'h0, 4'hF, response);
+        read_check(ADDR_ID, ID_VALUE, RESP_OKAY, "9.1");
+        foreach (connection_list[i]) begin
+            axi_read(ADDR_COUNT + 8 * connection_list[i], data, response);
+            axi_read(ADDR_COUNT + 8 * connection_list[i] + 4, data, response);
+        end
+        axi_read(ADDR_RECORDS, data, response);
+        axi_read(ADDR_SEGMENTS, data, response);
+
+        // CONTROL writes that must not clear
+        axi_write(ADDR_CONTROL, 32'h1, 4'b1110, response);
+        axi_write(ADDR_CONTROL, 32'hFFFFFFFE, 4'hF, response, 2, 0);
+        axi_write(ADDR_CONTROL | 16'h2, 32'h0, 4'hF, response, 0, 2);
+        cycles(40);
+        read_check(ADDR_CONTROL, 0, RESP_OKAY, "9.1");
+        send(next_segment(stream_of(20), 2));
+        drain();
+
+        // Read and write together
+        for (int i = 0; i < 16; i++) begin
+            fork
+                axi_write(i % 2 ? ADDR_ID : unmapped[i % unmapped.size()], $urandom, $urandom, response,
+                          $urandom_range(3), $urandom_range(3), $urandom_range(2));
+                axi_read(i % 3 ? ADDR_COUNT + 8 * connection_list[i % 6] + 4 * (i % 2) : ADDR_SEGMENTS,
+                         data, response, $urandom_range(3), $urandom_range(2));
+            join
+        end
+
+        // Clear in mid-traffic, connections resume mid-stream
+        polling = 1;
+        poll_connections = connection_list;
+        fork
+            poll_registers();
+        join_none
+        fork
+            mixed_traffic(3000, connection_list, 8, 5, 5);
+            begin
+                cycles(900);
+                axi_write(ADDR_CONTROL, 32'h1, 4'h1, response, 1, 2);
+                cycles(40);
+                read_check(ADDR_CONTROL, 1, RESP_OKAY, "11");
+                axi_write(ADDR_CONTROL, 32'h1, 4'hF, response);
+                read_check(ADDR_COUNT + 8 * 21, 0, RESP_SLVERR, "9.2");
+            end
+        join
+        wait_stream();
+        polling = 0;
+        drain();
+        foreach (connection_list[i]) begin
+            axi_read(ADDR_COUNT + 8 * connection_list[i], data, response);
+            axi_read(ADDR_COUNT + 8 * connection_list[i] + 4, data, response);
+        end
+
+        // Clear while idle, read and write of CONTROL together
+        fork
+            axi_write(ADDR_CONTROL, 32'h1, 4'h1, response);
+            axi_read(ADDR_CONTROL, data, response);
+        join
+        cycles(20);
+        read_check(ADDR_STATUS, 32'h1, RESP_OKAY, "9.1/11");
+        cycles(400);
+        read_check(ADDR_CONTROL, 0, RESP_OKAY, "11");
+        read_check(ADDR_COUNT + 8 * 22, 0, RESP_OKAY, "11");
+        foreach (connection_list[i])
+            send(next_segment(stream_of(connection_list[i]), 2));
+        drain();
+
+        // Core reset in mid-traffic, connections resume
+        polling = 1;
+        fork
+            poll_registers();
+        join_none
+        fork
+            mixed_traffic(2000, connection_list, 8, 5, 5);
+            begin
+                cycles(700);
+                core_reset(8);
+            end
+        join
+        wait_stream();
+        wait_sweep();
+        polling = 0;
+        foreach (connection_list[i])
+            send(next_segment(stream_of(connection_list[i]), 2));
+        drain();
+        foreach (connection_list[i]) begin
+            axi_read(ADDR_COUNT + 8 * connection_list[i], data, response);
+            axi_read(ADDR_COUNT + 8 * connection_list[i] + 4, data, response);
+        end
+        axi_read(ADDR_RECORDS, data, response);
+        axi_read(ADDR_SEGMENTS, data, response);
+    endtask
+
+    // Stream-order and pipeline corner cases
+    task automatic test_model_cases();
+        connection_stream a = stream_of(32);
+        connection_stream b = stream_of(36);
+        connection_stream c = stream_of(33);
+        logic [31:0]      data;
+        logic [1:0]       response;
+
+        send(next_segment(a, 1));
+        send(next_segment(b, 1));
+        send(next_segment(c, 1));
+        wait_stream();
+        cycles(40);
+
+        // Chains on one connection, each segment depending on the last
+        repeat (40) begin
+            send(build_segment(a, a.next + 64, '{64}));
+            send(build_segment(a, a.next, '{64}));
+            send(build_segment(a, a.next + 128, '{64}));
+            send(build_segment(a, a.next - 64, '{64}));
+            a.next += 192;
+        end
+
+        // Same bank, alternating with a repeating connection
+        repeat (60) begin
+            send(build_segment(a, a.next, '{64}));
+            a.next += 64;
+            send(build_segment(b, b.next - 64 * $urandom_range(1), '{64}));
+            b.next += 64;
+            send(build_segment(c, c.next, '{64}));
+            c.next += 64;
+            keep_fed(4);
+        end
+
+        // Counter write-back of one connection, read in between
+        fork
+            repeat (80) begin
+                stream_item item = build_segment(b, b.next - 64, '{64});
+                flip_byte(item, 30, 8'h01);
+                send(item);
+                keep_fed(4);
+            end
+            repeat (20) begin
+                axi_read(ADDR_COUNT + 8 * 36, data, response);
+                axi_read(ADDR_COUNT + 8 * 36 + 4, data, response);
+            end
+        join
+        wait_stream();
+        send(build_segment(a, a.next, '{64}));
+        a.next += 64;
+        drain();
+        axi_read(ADDR_COUNT + 8 * 36, data, response);
+        axi_read(ADDR_COUNT + 8 * 36 + 4, data, response);
+
+        // Initialization, then a clear before the next segment
+        begin
+            connection_stream fresh = stream_of(900);
+            send(next_segment(fresh, 1));
+            wait_stream();
+            axi_write(ADDR_CONTROL, 1, 1, response);
+            cycles(400);
+            send(next_segment(fresh, 1));
+            send(next_segment(fresh, 1));
+            drain();
+        end
+
+        // Short segment first, then the segment that initializes
+        begin
+            connection_stream fresh = stream_of(901);
+            stream_item item = build_segment(fresh, 0, '{}, 40, 0);
+            send(item);
+            fresh.next = 40;
+            send(next_segment(fresh, 2));
+            wait_stream();
+            cycles(40);
+            send(next_segment(fresh, 2));
+            drain();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run
+    // ------------------------------------------------------------------------
+    task automatic final_checks();
+        foreach (used_connection[n]) begin
+            logic [31:0] data;
+            logic [1:0]  response;
+            if (!used_connection[n])
+                continue;
+            axi_read(ADDR_COUNT + 8 * n, data, response);
+            axi_read(ADDR_COUNT + 8 * n + 4, data, response);
+        end
+        for (int i = 0; i < 4; i++) begin
+            logic [31:0] data;
+            logic [1:0]  response;
+            int          n = $urandom_range(CONNECTIONS - 1);
+            axi_read(ADDR_COUNT + 8 * n, data, response);
+        end
+        begin
+            logic [31:0] data;
+            logic [1:0]  response;
+            axi_read(ADDR_RECORDS, data, response);
+            axi_read(ADDR_SEGMENTS, data, response);
+            axi_read(ADDR_STATUS, data, response);
+        end
+        cycles(20);
+        predict_all();
+
+        if (expected_queue.size() > 0)
+            fail("7.2", $sformatf("%0d expected records never delivered, first %s", expected_queue.size(),
+                                  record_text(expected_queue[0].record)));
+        if (actual_queue.size() > 0)
+            fail("7.2", $sformatf("%0d records delivered beyond the expected ones, first %s", actual_queue.size(),
+                                  record_text(actual_queue[0].record)));
+        foreach (finished_reads[i])
+            check_read(finished_reads[i]);
+        foreach (finished_writes[i])
+            check_write(finished_writes[i]);
+        if (records_checked == 0)
+            fail("7.2", "no record was checked");
+        if (counters_checked == 0)
+            fail("8", "no counter read was checked");
+    endtask
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        verbose = $test$plusargs("verbose");
+        void'($urandom(seed));
+        max_cycles = 400000;
+        foreach (init_window_end[n]) begin
+            init_window_end[n] = 0;
+            used_connection[n] = 0;
+            mix_settle[n]      = 0;
+        end
+        ready_low_before = -1000;
+        $display("BENCH test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+        check_model();
+        start_up();
+        case (test_name)
+            "workload":     test_workload();
+            "boundaries":   test_boundaries();
+            "long":         test_long();
+            "ordering":     test_ordering();
+            "corruption":   test_corruption();
+            "framing":      test_framing();
+            "backpressure": test_backpressure();
+            "resets":       test_resets();
+            "registers":    test_registers();
+            "model_cases":  test_model_cases();
+            default:        fail("bench", {"unknown test ", test_name});
+        endcase
+        drain();
+        final_checks();
+
+        finished = 1;
+        $display("FIGURE verdict_latency_cycles %0d", latency_max);
+        $display("BENCH %0d records checked, %0d uncontended, %0d reads (%0d counter values), %0d writes, %0d cycles",
+                 records_checked, latency_count, finished_reads.size(), counters_checked, finished_writes.size(), cycle);
+        if (latency_count == 0)
+            fail("7.2", "no uncontended record to measure");
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule
