@@ -1,0 +1,42 @@
+// ============================================================================
+// fakeregfile_128x64.sv
+// Simulation model of the 128x64 register file
+// ============================================================================
+
+module fakeregfile_128x64 (
+    input  logic        rclk,
+    input  logic        ren_in,
+    input  logic [6:0]  raddr_in,
+    output logic [63:0] rdata_out,
+    input  logic        wclk,
+    input  logic        wen_in,
+    input  logic [6:0]  waddr_in,
+    input  logic [63:0] wdata_in,
+    input  logic [63:0] wmask_in
+);
+
+    logic [63:0] words [128];
+
+    // ------------------------------------------------------------------------
+    // Read port
+    // ------------------------------------------------------------------------
+
+    // With both clocks on one net, a read at the edge of a write to the same
+    // address returns the old word.
+    always_ff @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= words[raddr_in];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Write port
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge wclk) begin
+        if (wen_in) begin
+            words[waddr_in] <= (words[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+endmodule
