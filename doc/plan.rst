@@ -150,18 +150,20 @@ segments are discarded with no record, count or state access.
 
 Each connection has four 16-bit saturating counters in one 64-bit word of
 bank ``conn[1:0]``. A segment's increments are gathered until its last record
-and sent as one update. The counter write-back register holds the latest
-connection's counters and keeps adding its increments while its segments
-repeat, so sustained errors on one connection take no port cycles. It is
-written on a change of connection or in a free cycle. AXI reads of that
-connection are answered from the register. Other reads take the first free
-port cycle, or preempt the updater after waiting 4 cycles.
+and sent as one update. Each bank has a counter write-back register that holds
+the latest updated connection's counters and keeps adding its increments while
+its segments repeat, so sustained errors on one connection take no port
+cycles. The register is written back on a change of connection or in a free
+cycle, and AXI reads of that connection are answered from it.
 
-Updates that find no free port cycle wait in a queue of eight. When it holds
-six, ``s_axis_tready`` is lowered until it holds two. A miss on the write-back
-register costs two port cycles (write back, read), so one bank serves one
-update every four cycles at worst, and the queue only fills under sustained
-errors on several connections of one bank or sustained short segments.
+A miss on the write-back register costs two port cycles (write back, read) and
+three cycles in all, so a bank's port is free at least every third cycle and a
+register read waits at most two cycles. No preemption is needed. Updates wait
+in a queue of 16. The throttle lowers ``s_axis_tready`` when the queued updates
+plus the segments still in flight between the input register and the record
+stage reach 14, so no update is ever lost. It acts only under sustained errors
+on several connections of one bank or sustained short segments, never under
+sustained errors on one connection at the minimum segment size.
 
 7 Event queue and flow control
 ==============================
@@ -172,8 +174,9 @@ registers. ``evt_ready`` enables the output buffer's load and pop directly,
 because a registered copy would be a cycle late and repeat or lose a record.
 Its 450 ps input budget leaves about 500 ps for that fan-out. The queue is
 bypassed when empty. ``s_axis_tready`` is lowered when the free entries fall to
-the number of records that the pipeline can still deliver (at most two per
-beat in flight, over the 14 stages from the input register to the queue).
+the number of records that the pipeline can still deliver. Two records per
+beat over the 14 stages from the input register to the queue, plus the two
+beats taken after the stop, give 32, so the input stops at 96 stored records.
 
 8 Clocks and resets
 ===================
