@@ -270,10 +270,13 @@ register stands at the west edge, is not clock gated (its enable would arrive
 with the data), and drives the rotator's selects only through a second
 register.
 
-The cell count is 46,000 planned, of which about 8,000 are buffers that the
-approved list forces: hold buffers on the 1,136 SRAM inputs (each needs about
-58 ps of hold, and BUFx2 is the smallest delay cell left), port buffers, scan
+The plan's first estimate was 46,000 instances. The first synthesis gave
+29,895 cells at ``XBAR_BYTES = 32`` and 29,572 at 16 (run 00), so the planned
+size is the synthesized count plus the buffers that the approved list
+forces. They are hold buffers on the 1,136 SRAM inputs (each needs about 58
+ps of hold, and BUFx2 is the smallest delay cell left), port buffers, scan
 shift hold buffers and the clock trees. The SRAM pin channels leave room for
-about five buffers per input. The sign-off size check allows 1.5 times the
-planned count of 92,000 set in the limits. SLVT cells stay at or below 25% of
+about five buffers per input. The limits keep ``cells`` at 92,000, twice the
+first estimate, and the sign-off size check allows 1.5 times that, so the
+design is well inside it. SLVT cells stay at or below 25% of
 instances.
