@@ -203,12 +203,15 @@ between the clocks near zero slack, and any skew at the chip would break them.
 domain. Both are asynchronous at the pins. The logic uses synchronous reset,
 because no ASAP7 scan flop has an asynchronous one. Each reset has two
 ``reset_sync`` chains. The two-stage chain forces the port ready and valid
-outputs low, and the three-stage chain resets the logic, so no port accepts a
-transfer at an edge where the logic behind it is in reset.
+outputs low, and the three-stage chain resets the logic and also holds the
+ready and valid flops at 0. The two chains resolve independently and can be
+one edge apart, so the force covers assertion and the logic reset covers
+release, and no port accepts a transfer at an edge where the logic behind it
+is in reset.
 
 The minimum reset length is three synchronizer stages, plus the longest
 transfer between the clocks (one ``axil_clk`` cycle, two ``clk`` cycles), plus
-one cycle of margin, rounded up: 8 ``clk`` cycles for ``rst_n`` and 4
+one cycle of margin: 6 ``clk`` cycles, rounded up to 8, for ``rst_n``, and 5
 ``axil_clk`` cycles for ``axil_rst_n``.
 
 9 Modes and scan

@@ -34,15 +34,17 @@ module connection_state
     // State word
     // ------------------------------------------------------------------------
 
-    // S, the base (E - S), and R and H as distances beyond E. Holes are given
-    // up at 2^30 bytes, so both distances fit in 31 bits.
+    // The word holds S, the base (E - S), R - E and H - E, so that S2 works
+    // on distances from E and E itself is never stored. Holes are given up
+    // at 2^30 bytes, so both distances fit in 31 bits. H - E = 0 with
+    // R - E != 0 marks a connection not seen.
     localparam int WORD_S           = 0;
     localparam int WORD_BASE        = 32;
     localparam int WORD_RANGE       = 64;
     localparam int WORD_HIGH        = 95;
     localparam int WORD_UNCONFIRMED = 126;
 
-    // E = 0, H = 0, R = 1, S = 0
+    // S = 0, base 0, R - E = 1, H - E = 0, base confirmed
     localparam logic [127:0] NOT_SEEN_WORD = 128'd1 << WORD_RANGE;
 
     function automatic logic at_most_zero(input logic [31:0] value);
@@ -126,7 +128,7 @@ module connection_state
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst | sweep) begin
             stage1_fresh <= 1'b0;
             stage2_fresh <= 1'b0;
         end else begin
@@ -198,7 +200,7 @@ module connection_state
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst | sweep) begin
             bank_read_last <= '0;
         end else begin
             bank_read_last <= bank_read;
@@ -252,7 +254,7 @@ module connection_state
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst | sweep) begin
             end_go <= 1'b0;
         end else begin
             end_go <= seg_end_valid & (seg_end.length >= POS_BITS'(CHUNK_MIN));
@@ -382,8 +384,10 @@ module connection_state
         wb_word <= s2_word;
     end
 
+    // A sweep drops any pending write-back, so that no segment after a clear
+    // is given pre-clear state through the bypass.
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst | sweep) begin
             wb_pending <= 1'b0;
         end else if (s2_fire) begin
             wb_pending <= 1'b1;

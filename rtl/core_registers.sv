@@ -29,8 +29,8 @@ module core_registers
     input  logic                 reset_sweep,
     input  logic                 clearing,
     input  logic                 resync,
-    input  logic                 record_sent,
-    input  logic                 segment_started,
+    input  logic                 record_built,
+    input  logic                 segment_ended,
     output logic                 clear_request,
 
     // Counter reads
@@ -69,7 +69,7 @@ module core_registers
 
     clock_gate u_records_gate (
         .clk       (clk),
-        .enable    (rst | record_sent),
+        .enable    (rst | record_built),
         .scan_en   (scan_en),
         .gated_clk (records_clk)
     );
@@ -80,7 +80,7 @@ module core_registers
 
     clock_gate u_segments_gate (
         .clk       (clk),
-        .enable    (rst | segment_started),
+        .enable    (rst | segment_ended),
         .scan_en   (scan_en),
         .gated_clk (segments_clk)
     );

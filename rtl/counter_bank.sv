@@ -35,9 +35,11 @@ module counter_bank
     // Sizes
     // ------------------------------------------------------------------------
 
-    // Every segment in flight may still bring one update, and two more can
-    // start before the stop reaches s_axis_tready. The stop therefore holds
-    // queued updates plus segments in flight two below the depth.
+    // Every segment from the input register to the record stage may still
+    // bring one update, and three more can reach the input register before
+    // the stop lowers s_axis_tready. They take at least nine cycles to reach
+    // the record stage, in which the queue pops at least three entries, so a
+    // limit two below the depth never overflows.
     localparam int QUEUE_DEPTH = 16;
     localparam int QUEUE_LIMIT = QUEUE_DEPTH - 2;
 
@@ -95,17 +97,24 @@ module counter_bank
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            segments_open <= '0;
+            stop          <= 1'b0;
+        end else begin
+            segments_open <= segments_open + 6'(segment_started) - 6'(segment_finished);
+            stop          <= (6'(queue_count) + segments_open >= 6'(QUEUE_LIMIT));
+        end
+    end
+
+    // A sweep drops any queued update along with the write-back registers
+    always_ff @(posedge clk) begin
+        if (rst | sweep) begin
             queue_read_pointer  <= '0;
             queue_write_pointer <= '0;
             queue_count         <= '0;
-            segments_open       <= '0;
-            stop                <= 1'b0;
         end else begin
             queue_read_pointer  <= queue_read_pointer + 4'(queue_pop);
             queue_write_pointer <= queue_write_pointer + 4'(update_valid);
             queue_count         <= queue_count + 5'(update_valid) - 5'(queue_pop);
-            segments_open       <= segments_open + 6'(segment_started) - 6'(segment_finished);
-            stop                <= (6'(queue_count) + segments_open >= 6'(QUEUE_LIMIT));
         end
     end
 
@@ -245,7 +254,7 @@ module counter_bank
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst | sweep) begin
             bank_read_last <= '0;
             miss_write     <= '0;
             miss_load      <= '0;
@@ -254,11 +263,7 @@ module counter_bank
             bank_read_last <= bank_miss | read_issue;
             miss_write     <= bank_miss;
             miss_load      <= miss_write;
-            if (sweep) begin
-                wb_valid <= '0;
-            end else begin
-                wb_valid <= wb_valid | miss_load;
-            end
+            wb_valid       <= wb_valid | miss_load;
         end
     end
 

@@ -18,7 +18,6 @@ module event_queue (
     output logic         evt_valid,
     input  logic         evt_ready,
 
-    output logic         record_sent,
     output logic         stop
 );
 
@@ -147,7 +146,5 @@ module event_queue (
             stop                <= (store_count >= 8'(STORE_DEPTH - RESERVE));
         end
     end
-
-    assign record_sent = pop;
 
 endmodule

@@ -56,8 +56,9 @@ module payload_verifier #(
     // Resets
     // ------------------------------------------------------------------------
 
-    // The two-stage outputs hold the port ready and valid signals low from
-    // the edge before the logic behind them enters reset.
+    // The ready and valid flops are reset by the three-stage chains. The
+    // two-stage chains only force the ports low, one edge earlier, so that no
+    // port takes a transfer while the logic behind it is entering reset.
     logic core_rst;
     logic core_port_rst;
     logic axil_rst;
@@ -221,7 +222,6 @@ module payload_verifier #(
     // Event queue
     // ------------------------------------------------------------------------
 
-    logic                   record_sent;
     logic                   event_stop;
 
     event_queue u_events (
@@ -234,7 +234,6 @@ module payload_verifier #(
         .evt_data     (evt_data),
         .evt_valid    (evt_valid),
         .evt_ready    (evt_ready),
-        .record_sent  (record_sent),
         .stop         (event_stop)
     );
 
@@ -294,8 +293,8 @@ module payload_verifier #(
         .reset_sweep     (reset_sweep),
         .clearing        (clearing),
         .resync          (resync),
-        .record_sent     (record_sent),
-        .segment_started (seg_start_valid),
+        .record_built    (record_valid),
+        .segment_ended   (seg_end_valid),
         .clear_request   (clear_request),
         .counter_read    (counter_read),
         .counter_conn    (counter_conn),

@@ -70,22 +70,8 @@ package pv_pkg;
     } chunk_report_t;
 
     // ------------------------------------------------------------------------
-    // Segment state, one per segment, in stream order
-    // ------------------------------------------------------------------------
-    typedef struct packed {
-        logic                 not_seen;
-        logic [31:0]          expected;
-        logic [31:0]          start;
-    } seg_state_t;
-
-    // Initialization of a connection not seen
-    typedef struct packed {
-        logic [CONN_BITS-1:0] conn;
-        logic [31:0]          expected;
-        logic [31:0]          seq;
-    } init_request_t;
-
     // Counter increments of one segment
+    // ------------------------------------------------------------------------
     typedef struct packed {
         logic [CONN_BITS-1:0] conn;
         logic [INCR_BITS-1:0] gap;

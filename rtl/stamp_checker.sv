@@ -420,7 +420,9 @@ module stamp_checker #(
         end
     end
 
-    spare_overflow : assert property (@(posedge clk) disable iff (rst)
+    // Disabled until the reset has acted, because rst and the valid flags
+    // are unknown before the first reset edges in four-state simulation.
+    spare_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(spare_valid && built_valid[0] && built_valid[1]));
 
     assign busy = events[0].valid | events[1].valid | held[0].occurrence.valid |

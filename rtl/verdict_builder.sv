@@ -102,12 +102,10 @@ module verdict_builder
     logic          stage1_pass;
     logic          stage1_discard;
     logic          segment_discard;
-    logic [31:0]   segment_base;
-    logic [33:0]   chunk_start;
-    logic [33:0]   chunk_end;
-    logic [31:0]   expected_base;
+    logic [14:0]   position_end;
+    logic [31:0]   chunk_start;
+    logic [31:0]   chunk_end;
     logic [31:0]   expected_offset;
-    logic          segment_clk;
 
     clock_gate u_stage1_gate (
         .clk       (clk),
@@ -132,8 +130,8 @@ module verdict_builder
     assign stage1_one_beat = stage1.first & stage1.last & (stage1.seg_length <= POS_BITS'(32));
     assign state_pop       = stage1_valid & stage1.last & ~stage1_one_beat;
 
-    // Resync ends at the first segment whose chunk 0 is framed and names its
-    // connection and sequence number correctly
+    // Resync ends at the first segment with an eligible chunk 0. A framed
+    // chunk 0 implies a segment of 64 bytes or more.
     assign stage1_pass    = stage1.framed & ~stage1.err_magic & ~stage1.err_length & ~stage1.err_conn & ~stage1.err_seq;
     assign stage1_discard = stage1.first ? (resync & ~stage1_pass) : segment_discard;
 
@@ -147,24 +145,11 @@ module verdict_builder
         end
     end
 
-    // Chunk 0 sets the base for the later chunks while the connection's own
-    // base is missing or unconfirmed
-    clock_gate u_segment_gate (
-        .clk       (clk),
-        .enable    (stage1_valid & stage1.first),
-        .scan_en   (scan_en),
-        .gated_clk (segment_clk)
-    );
-
-    always_ff @(posedge segment_clk) begin
-        segment_base <= stage1.offset;
-    end
-
-    // Signed distances of the chunk's start and end from E
-    assign chunk_start     = 34'(signed'(head.lead)) + 34'(stage1.position);
-    assign chunk_end       = 34'(signed'(head.lead)) + 34'(stage1.position) + 34'(stage1.length);
-    assign expected_base   = (head.not_seen | head.unconfirmed) ? segment_base : head.start;
-    assign expected_offset = expected_base + 32'(stage1.position);
+    // Distances of the chunk's start and end from E, modulo 2^32 and signed
+    assign position_end    = 15'(stage1.position) + 15'(stage1.length);
+    assign chunk_start     = head.lead + 32'(stage1.position);
+    assign chunk_end       = head.lead + 32'(position_end);
+    assign expected_offset = head.start + 32'(stage1.position);
 
     // ------------------------------------------------------------------------
     // Stage 2: class, flags and record
@@ -174,10 +159,10 @@ module verdict_builder
     logic          stage2_finish;
     chunk_report_t stage2;
     logic          stage2_not_seen;
-    logic          stage2_own_base;
+    logic          stage2_confirmed;
     logic          stage2_gap;
     logic          stage2_overlap;
-    logic [33:0]   stage2_chunk_end;
+    logic [31:0]   stage2_chunk_end;
     logic [31:0]   stage2_expected_offset;
     logic          stage2_clk;
 
@@ -191,9 +176,9 @@ module verdict_builder
     always_ff @(posedge stage2_clk) begin
         stage2                 <= stage1;
         stage2_not_seen        <= head.not_seen;
-        stage2_own_base        <= head.not_seen | head.unconfirmed;
+        stage2_confirmed       <= ~head.not_seen & ~head.unconfirmed;
         stage2_gap             <= ~head.lead[31] & (head.lead != 32'd0);
-        stage2_overlap         <= chunk_start[33];
+        stage2_overlap         <= chunk_start[31];
         stage2_chunk_end       <= chunk_end;
         stage2_expected_offset <= expected_offset;
     end
@@ -215,13 +200,12 @@ module verdict_builder
     logic        err_corruption;
     logic [15:0] record_number;
 
-
     always_comb begin
         if (!stage2.framed) begin
             record_class = CLASS_NONE;
         end else if (stage2_not_seen) begin
             record_class = CLASS_FIRST;
-        end else if (stage2_chunk_end[33] | (stage2_chunk_end == 34'd0)) begin
+        end else if (stage2_chunk_end[31] | (stage2_chunk_end == 32'd0)) begin
             record_class = CLASS_DUPLICATE;
         end else if (stage2_overlap) begin
             record_class = CLASS_OVERLAP;
@@ -232,8 +216,8 @@ module verdict_builder
         end
     end
 
-    // Chunk 0 is not checked while it provides the base
-    assign err_offset     = stage2.framed & ~(stage2_own_base & stage2.first) & (stage2.offset != stage2_expected_offset);
+    // The offset is only checked against a confirmed base
+    assign err_offset     = stage2.framed & stage2_confirmed & (stage2.offset != stage2_expected_offset);
     assign err_stamp      = stage2.err_magic | stage2.err_length | stage2.err_fit | stage2.err_short | stage2.err_conn | stage2.err_seq | err_offset;
     assign err_corruption = stage2.err_crc | stage2.err_pattern;
 
