@@ -295,7 +295,9 @@ confirmed, and it is checked against the base that the segment read. The
 update of a segment of an unconfirmed connection with an eligible chunk 0
 confirms the base when chunk 0's offset equals its expected offset (P), and
 otherwise replaces the base with chunk 0's (E, H and R move with it), which
-stays unconfirmed. A corrupted stamp offset in a connection's first segment
+stays unconfirmed. This happens on every such segment, whichever row of
+the update table applies, and a truncated chunk 0 (FIT) is eligible. A
+corrupted stamp offset in a connection's first segment
 therefore gives only that chunk's CRC flag, and the base is set right by the
 next segment and confirmed by the one after. Positions and classes do not
 depend on the base.
@@ -431,8 +433,9 @@ core register, outstanding when ``rst_n`` falls            SLVERR
 any other mapped access                                    OKAY
 =========================================================  =================
 
-A counter read accepted before a CLEAR write's response may return its count
-or SLVERR. A CLEAR written during a core reset or its sweep gets SLVERR and is
+``rdata`` is 0 with SLVERR and DECERR. A CLEAR write's response is its B
+handshake. A counter read accepted before a CLEAR write's response may return
+its count or SLVERR. A CLEAR written during a core reset or its sweep gets SLVERR and is
 not carried out. A CLEAR write whose handshakes were complete when
 ``axil_rst_n`` fell may or may not be carried out.
 
