@@ -15,7 +15,7 @@ package pv_ref_pkg;
     localparam int          SEGMENT_MAX  = 9216;
     localparam int          STAMP_BYTES  = 16;
     localparam int          BEAT_BYTES   = 32;
-    localparam int          INIT_WINDOW  = 32;
+    localparam int          FAR_AHEAD    = 1 << 30;
     localparam int          QUEUE_DEPTH  = 128;
     localparam int          LATENCY_MAX  = 16;
     localparam int          SWEEP_CYCLES = 256;
@@ -125,26 +125,6 @@ package pv_ref_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Serial-number arithmetic
-    // ------------------------------------------------------------------------
-    function automatic bit serial_lt(logic [31:0] a, logic [31:0] b);
-        logic [31:0] difference = a - b;
-        return difference[31];
-    endfunction
-
-    function automatic bit serial_le(logic [31:0] a, logic [31:0] b);
-        return (a == b) || serial_lt(a, b);
-    endfunction
-
-    function automatic logic [31:0] serial_max(logic [31:0] a, logic [31:0] b);
-        return serial_lt(a, b) ? b : a;
-    endfunction
-
-    function automatic logic [31:0] serial_min(logic [31:0] a, logic [31:0] b);
-        return serial_lt(a, b) ? a : b;
-    endfunction
-
-    // ------------------------------------------------------------------------
     // CRC-32C
     // ------------------------------------------------------------------------
     function automatic logic [31:0] crc32c_byte(logic [31:0] crc, logic [7:0] data);
@@ -219,35 +199,26 @@ package pv_ref_pkg;
         bit          leaves_resync   = 0;
         bit          writes_state    = 0;
         bit          initializes     = 0;
+        bit          rebases         = 0;
         int          update_row      = -1;
         logic [31:0] expected        = 0;
         logic [31:0] high            = 0;
         logic [31:0] range_start     = 0;
         logic [31:0] sequence_number = 0;
+        bit          confirmed       = 0;
         int          increments[4]   = '{default: 0};
-
-        function bit same_effect(pv_outcome other);
-            if (discarded != other.discarded || writes_state != other.writes_state)
-                return 0;
-            if (writes_state && (expected != other.expected || high != other.high ||
-                                 range_start != other.range_start || sequence_number != other.sequence_number))
-                return 0;
-            for (int i = 0; i < 4; i++)
-                if (increments[i] != other.increments[i])
-                    return 0;
-            return records.size() == other.records.size();
-        endfunction
     endclass
 
     // ------------------------------------------------------------------------
     // Block model
     // ------------------------------------------------------------------------
     class pv_model;
-        logic [31:0] expected    [CONNECTIONS];
-        logic [31:0] high        [CONNECTIONS];
-        logic [31:0] range_start [CONNECTIONS];
-        logic [31:0] sequence_number    [CONNECTIONS];
-        int          counters    [CONNECTIONS][4];
+        logic [31:0] expected        [CONNECTIONS];
+        logic [31:0] high            [CONNECTIONS];
+        logic [31:0] range_start     [CONNECTIONS];
+        logic [31:0] sequence_number [CONNECTIONS];
+        bit          confirmed       [CONNECTIONS];
+        int          counters        [CONNECTIONS][4];
         bit          resync        = 1;
         logic [15:0] record_number = 0;
 
@@ -257,10 +228,11 @@ package pv_ref_pkg;
 
         function void clear();
             for (int n = 0; n < CONNECTIONS; n++) begin
-                expected[n]    = 32'd0;
-                high[n]        = 32'd0;
-                range_start[n] = 32'd1;
-                sequence_number[n]    = 32'd0;
+                expected[n]        = 32'd0;
+                high[n]            = 32'd0;
+                range_start[n]     = 32'd1;
+                sequence_number[n] = 32'd0;
+                confirmed[n]       = 0;
                 for (int i = 0; i < 4; i++)
                     counters[n][i] = 0;
             end
@@ -281,20 +253,20 @@ package pv_ref_pkg;
         // committing them. With complete low, only the chunks whose bytes are
         // all present are reported, for a segment cut by a core reset.
         function pv_outcome predict(const ref logic [7:0] data[], input logic [9:0] connection,
-                                    input logic [31:0] tuser_sequence, input bit force_not_seen = 0,
-                                    input bit complete = 1);
-            pv_outcome   outcome      = new();
-            int          total        = data.size();
-            bit          is_seen      = seen(connection) && !force_not_seen;
-            logic [31:0] state_e      = expected[connection];
-            logic [31:0] state_h      = high[connection];
-            logic [31:0] state_r      = range_start[connection];
-            logic [31:0] state_s      = sequence_number[connection];
-            logic [31:0] start        = state_e + (tuser_sequence - state_s);
-            logic [31:0] stop         = start + total;
-            logic [31:0] base         = 32'd0;
-            bit          chunk0_clean = 0;
-            int          position     = 0;
+                                    input logic [31:0] tuser_sequence, input bit complete = 1);
+            pv_outcome   outcome       = new();
+            int          total         = data.size();
+            bit          is_seen       = seen(connection);
+            bit          is_confirmed  = confirmed[connection];
+            logic [31:0] state_e       = expected[connection];
+            logic [31:0] state_h       = high[connection];
+            logic [31:0] state_r       = range_start[connection];
+            logic [31:0] state_s       = sequence_number[connection];
+            logic [31:0] distance      = tuser_sequence - state_s;
+            logic [31:0] start         = state_e + distance;
+            logic [31:0] chunk0_offset = 32'd0;
+            bit          eligible      = 0;
+            int          position      = 0;
             record_t     record;
 
             // Short segment
@@ -304,11 +276,11 @@ package pv_ref_pkg;
                     return outcome;
                 end
                 record = '0;
-                record.sequence_number   = tuser_sequence;
-                record.connection = connection;
-                record.length     = total;
-                record.kind       = CLASS_NONE;
-                record.err_short  = 1;
+                record.sequence_number = tuser_sequence;
+                record.connection      = connection;
+                record.length          = total;
+                record.kind            = CLASS_NONE;
+                record.err_short       = 1;
                 add_record(outcome, record, total - 1);
                 return outcome;
             end
@@ -321,11 +293,11 @@ package pv_ref_pkg;
                 logic [30:0] state;
 
                 record = '0;
-                record.sequence_number   = tuser_sequence + position;
-                record.connection = connection;
+                record.sequence_number = tuser_sequence + position;
+                record.connection      = connection;
 
                 if (total - position < STAMP_BYTES) begin
-                    if (!complete || (resync && position == 0))
+                    if (!complete)
                         break;
                     record.length  = total - position;
                     record.kind    = CLASS_NONE;
@@ -342,10 +314,12 @@ package pv_ref_pkg;
 
                 // Framing lost
                 if (word0[31:20] != MAGIC || length < CHUNK_MIN || length > CHUNK_MAX) begin
-                    if (!complete || (resync && position == 0)) begin
-                        outcome.discarded = resync && position == 0;
-                        break;
+                    if (resync && position == 0) begin
+                        outcome.discarded = 1;
+                        return outcome;
                     end
+                    if (!complete)
+                        break;
                     record.length     = total - position;
                     record.kind       = CLASS_NONE;
                     record.err_magic  = word0[31:20] != MAGIC;
@@ -355,9 +329,7 @@ package pv_ref_pkg;
                 end
 
                 truncated = position + length > total;
-                if (!complete && truncated)
-                    break;
-                present = truncated ? total - position : length;
+                present   = truncated ? total - position : length;
 
                 record.offset   = stamp_offset;
                 record.length   = length;
@@ -365,34 +337,36 @@ package pv_ref_pkg;
                 record.err_seq  = stamp_sequence != tuser_sequence + position;
                 record.err_fit  = truncated;
 
-                // Resync gate on chunk 0
-                if (resync && position == 0) begin
-                    if (record.err_conn || record.err_seq) begin
-                        outcome.discarded = 1;
-                        return outcome;
+                // Eligible chunk 0 and the resync gate
+                if (position == 0) begin
+                    eligible      = !record.err_conn && !record.err_seq;
+                    chunk0_offset = stamp_offset;
+                    if (resync) begin
+                        if (!eligible) begin
+                            outcome.discarded = 1;
+                            return outcome;
+                        end
+                        outcome.leaves_resync = 1;
                     end
-                    outcome.leaves_resync = 1;
                 end
+                if (!complete && truncated)
+                    break;
 
-                // Class and expected offset
+                // Class from signed distances to E, modulo 2^32
                 if (is_seen) begin
-                    logic [31:0] chunk_start = start + position;
+                    logic [31:0] chunk_start = distance + position;
                     logic [31:0] chunk_end   = chunk_start + length;
-                    if (serial_le(chunk_end, state_e))
+                    if ($signed(chunk_end) <= 0)
                         record.kind = CLASS_DUPLICATE;
-                    else if (serial_lt(chunk_start, state_e))
+                    else if ($signed(chunk_start) < 0)
                         record.kind = CLASS_OVERLAP;
-                    else if (serial_lt(state_e, start))
+                    else if ($signed(distance) > 0)
                         record.kind = CLASS_GAP;
                     else
                         record.kind = CLASS_IN_ORDER;
-                    record.err_offset = stamp_offset != chunk_start;
+                    record.err_offset = is_confirmed && stamp_offset != start + position;
                 end else begin
                     record.kind = CLASS_FIRST;
-                    if (position == 0)
-                        base = stamp_offset;
-                    else
-                        record.err_offset = stamp_offset != base + position;
                 end
 
                 // CRC over whole chunks only
@@ -409,8 +383,6 @@ package pv_ref_pkg;
                     state = prbs_advance(state);
                 end
 
-                if (position == 0)
-                    chunk0_clean = !record_flagged(record);
                 add_record(outcome, record, position + present - 1);
                 if (truncated)
                     break;
@@ -420,63 +392,103 @@ package pv_ref_pkg;
             if (!complete || outcome.discarded)
                 return outcome;
 
-            // State update
+            // Initialization of a connection not seen
             if (!is_seen) begin
-                if (chunk0_clean) begin
-                    outcome.writes_state = 1;
-                    outcome.initializes  = 1;
-                    outcome.expected     = base + total;
-                    outcome.sequence_number     = tuser_sequence + total;
-                    outcome.high         = outcome.expected;
-                    outcome.range_start  = outcome.expected;
+                if (eligible) begin
+                    outcome.writes_state    = 1;
+                    outcome.initializes     = 1;
+                    outcome.expected        = chunk0_offset + total;
+                    outcome.sequence_number = tuser_sequence + total;
+                    outcome.high            = outcome.expected;
+                    outcome.range_start     = outcome.expected;
+                    outcome.confirmed       = 0;
                 end
                 return outcome;
             end
 
-            outcome.expected    = state_e;
-            outcome.high        = state_h;
-            outcome.range_start = state_r;
-            outcome.sequence_number    = state_s;
-            if (serial_le(stop, state_e)) begin
-                outcome.update_row = 0;
-            end else if (serial_le(start, state_e)) begin
+            update(outcome, $signed(distance), total, tuser_sequence, state_e, state_h, state_r, state_s);
+            outcome.confirmed = is_confirmed;
+
+            // Base confirmed or replaced by an eligible chunk 0
+            if (!is_confirmed && eligible) begin
+                logic [31:0] shift = chunk0_offset - start;
                 outcome.writes_state = 1;
-                if (state_r == state_e) begin
-                    outcome.update_row  = 1;
-                    outcome.expected    = stop;
-                    outcome.sequence_number    = tuser_sequence + total;
-                    outcome.range_start = stop;
-                    outcome.high        = stop;
-                end else if (serial_lt(stop, state_r)) begin
-                    outcome.update_row  = 2;
-                    outcome.expected    = stop;
-                    outcome.sequence_number    = tuser_sequence + total;
+                if (shift == 0) begin
+                    outcome.confirmed = 1;
                 end else begin
-                    outcome.update_row  = 3;
-                    outcome.expected    = serial_max(stop, state_h);
-                    outcome.sequence_number    = tuser_sequence + total + (outcome.expected - stop);
-                    outcome.range_start = outcome.expected;
-                    outcome.high        = outcome.expected;
+                    outcome.rebases      = 1;
+                    outcome.expected    += shift;
+                    outcome.high        += shift;
+                    outcome.range_start += shift;
                 end
-            end else if (state_r == state_e) begin
-                outcome.update_row   = 4;
+            end
+            return outcome;
+        endfunction
+
+        // Update table, first row that applies. Range bounds are taken as
+        // distances from E, which lie below 2^31.
+        function void update(pv_outcome outcome, longint distance, int total, logic [31:0] tuser_sequence,
+                             logic [31:0] state_e, logic [31:0] state_h, logic [31:0] state_r,
+                             logic [31:0] state_s);
+            longint      range_distance = longint'(state_r - state_e);
+            longint      high_distance  = longint'(state_h - state_e);
+            longint      stop_distance  = distance + total;
+            bit          has_range      = state_r != state_e;
+            logic [31:0] start          = state_e + 32'(distance);
+            logic [31:0] stop           = start + total;
+
+            outcome.expected        = state_e;
+            outcome.high            = state_h;
+            outcome.range_start     = state_r;
+            outcome.sequence_number = state_s;
+
+            if (distance >= FAR_AHEAD) begin
+                outcome.update_row      = 0;
+                outcome.writes_state    = 1;
+                outcome.expected        = stop;
+                outcome.sequence_number = tuser_sequence + total;
+                outcome.range_start     = stop;
+                outcome.high            = stop;
+            end else if (stop_distance <= 0) begin
+                outcome.update_row = 1;
+            end else if (distance <= 0) begin
+                outcome.writes_state = 1;
+                if (!has_range) begin
+                    outcome.update_row      = 2;
+                    outcome.expected        = stop;
+                    outcome.sequence_number = tuser_sequence + total;
+                    outcome.range_start     = stop;
+                    outcome.high            = stop;
+                end else if (range_distance > stop_distance) begin
+                    outcome.update_row      = 3;
+                    outcome.expected        = stop;
+                    outcome.sequence_number = tuser_sequence + total;
+                end else begin
+                    longint reach = (stop_distance > high_distance) ? stop_distance : high_distance;
+                    outcome.update_row      = 4;
+                    outcome.expected        = state_e + 32'(reach);
+                    outcome.sequence_number = tuser_sequence + total + 32'(reach - stop_distance);
+                    outcome.range_start     = outcome.expected;
+                    outcome.high            = outcome.expected;
+                end
+            end else if (!has_range) begin
+                outcome.update_row   = 5;
                 outcome.writes_state = 1;
                 outcome.range_start  = start;
                 outcome.high         = stop;
-            end else if (serial_le(start, state_h) && serial_le(state_r, stop)) begin
-                outcome.update_row   = 5;
-                outcome.writes_state = 1;
-                outcome.range_start  = serial_min(state_r, start);
-                outcome.high         = serial_max(state_h, stop);
-            end else if (serial_lt(stop, state_r)) begin
+            end else if (distance <= high_distance && stop_distance >= range_distance) begin
                 outcome.update_row   = 6;
+                outcome.writes_state = 1;
+                outcome.range_start  = state_e + 32'((distance < range_distance) ? distance : range_distance);
+                outcome.high         = state_e + 32'((stop_distance > high_distance) ? stop_distance : high_distance);
+            end else if (stop_distance < range_distance) begin
+                outcome.update_row   = 7;
                 outcome.writes_state = 1;
                 outcome.range_start  = start;
                 outcome.high         = stop;
             end else begin
-                outcome.update_row   = 7;
+                outcome.update_row = 8;
             end
-            return outcome;
         endfunction
 
         function void add_record(pv_outcome outcome, record_t record, int last);
@@ -501,10 +513,11 @@ package pv_ref_pkg;
                 resync = 0;
             record_number += outcome.records.size();
             if (outcome.writes_state) begin
-                expected[connection]    = outcome.expected;
-                high[connection]        = outcome.high;
-                range_start[connection] = outcome.range_start;
-                sequence_number[connection]    = outcome.sequence_number;
+                expected[connection]        = outcome.expected;
+                high[connection]            = outcome.high;
+                range_start[connection]     = outcome.range_start;
+                sequence_number[connection] = outcome.sequence_number;
+                confirmed[connection]       = outcome.confirmed;
             end
             for (int i = 0; i < 4; i++) begin
                 counters[connection][i] += outcome.increments[i];

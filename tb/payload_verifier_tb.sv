@@ -141,8 +141,8 @@ module payload_verifier_tb;
                 s_axis_tdata[8*lane +: 8] = (lane < rest) ? sending.data[32*beat_index + lane] : 8'($urandom);
             s_axis_tlast  = rest <= 32;
             s_axis_tkeep  = (rest >= 32) ? (rest == 32 ? 32'hFFFFFFFF : $urandom) : ((32'd1 << rest) - 1);
-            s_axis_tuser  = (beat_index == 0) ? {sending.connection, sending.sequence_number}
-                                              : {10'($urandom), 32'($urandom)};
+            s_axis_tuser  = (beat_index == 0 || sending.hold_tuser) ? {sending.connection, sending.sequence_number}
+                                                                    : {10'($urandom), 32'($urandom)};
             s_axis_tvalid = 1'b1;
         end else begin
             for (int word = 0; word < 8; word++)
@@ -215,9 +215,10 @@ module payload_verifier_tb;
     expected_record expected_queue[$];
     actual_record   actual_queue[$];
     segment_log     segments[$];
-    longint         init_window_end [CONNECTIONS] = '{default: 0};
     bit             used_connection [CONNECTIONS] = '{default: 0};
-    int             update_rows     [8]           = '{default: 0};
+    int             update_rows     [9]           = '{default: 0};
+    int             rebases                       = 0;
+    int             confirms                      = 0;
     int             latency_max                   = 0;
     int             latency_count                 = 0;
     longint         ready_low_before              = -1000;
@@ -232,9 +233,8 @@ module payload_verifier_tb;
     logic [41:0]    first_tuser   = '0;
     int             partial_beats = 0;
 
-    // Segments are predicted when their first record arrives, so that the
-    // record at the head of the actual queue can settle which state a
-    // segment in the initialization window saw.
+    // Segments wait here until their records are due, behind any clear
+    // marker that was queued before them.
     function automatic void complete_segment(logic [7:0] data[], logic [9:0] connection,
                                              logic [31:0] sequence_number, longint edges[$], bit complete);
         pending_segment entry = new();
@@ -256,17 +256,15 @@ module payload_verifier_tb;
 
     function automatic void predict_next();
         pending_segment segment = pending.pop_front();
-        pv_outcome      outcome, other;
+        pv_outcome      outcome;
         segment_log     entry;
-        bit             ambiguous;
         logic [9:0]     connection = segment.connection;
+        bit             was_confirmed;
 
         if (segment.is_clear) begin
             if (verbose)
                 $display("BENCH clear");
             model.clear();
-            foreach (init_window_end[n])
-                init_window_end[n] = 0;
             return;
         end
 
@@ -278,38 +276,25 @@ module payload_verifier_tb;
         entry.last_edge   = segment.edges[segment.edges.size() - 1];
         entry.complete    = segment.complete;
 
-        ambiguous = segment.complete && model.seen(connection) && entry.first_edge < init_window_end[connection];
-        outcome   = model.predict(segment.data, connection, segment.sequence_number, 0, segment.complete);
-        if (ambiguous) begin
-            other = model.predict(segment.data, connection, segment.sequence_number, 1, segment.complete);
-            if (other.discarded || outcome.discarded) begin
-                ambiguous = 0;
-            end else if (!outcome.same_effect(other)) begin
-                ambiguous = 0;
-                if (actual_queue.size() > 0 && outcome.records.size() > 0)
-                    if (actual_queue[0].record.kind == CLASS_FIRST && outcome.records[0].kind != CLASS_FIRST)
-                        outcome = other;
-            end
-        end
-
+        outcome         = model.predict(segment.data, connection, segment.sequence_number, segment.complete);
+        was_confirmed   = model.confirmed[connection];
         entry.discarded = outcome.discarded;
         entry.records   = outcome.records.size();
         for (int i = 0; i < 4; i++)
             entry.increments[i] = segment.complete ? outcome.increments[i] : 0;
-        if (segment.complete && !outcome.discarded && outcome.records.size() > 0 && outcome.update_row >= 0)
+        if (segment.complete && !outcome.discarded && outcome.update_row >= 0)
             update_rows[outcome.update_row]++;
+        if (segment.complete && !outcome.discarded && model.seen(connection) && !was_confirmed) begin
+            rebases  += outcome.rebases;
+            confirms += outcome.confirmed;
+        end
         segments.push_back(entry);
         used_connection[connection] = 1;
 
         for (int i = 0; i < outcome.records.size(); i++) begin
             expected_record item = new();
             item.record          = outcome.records[i];
-            item.has_alternate   = ambiguous;
-            if (ambiguous)
-                item.alternate   = other.records[i];
-            item.segment         = segments.size() - 1;
             item.last_beat_edge  = segment.edges[outcome.last_byte[i] / BEAT_BYTES];
-            item.last_of_segment = (i == outcome.records.size() - 1);
             expected_queue.push_back(item);
         end
 
@@ -329,15 +314,12 @@ module payload_verifier_tb;
             epoch.resync_last_edge  = entry.last_edge;
         end
         model.commit(outcome, connection);
-        if (outcome.initializes || (ambiguous && other.initializes))
-            init_window_end[connection] = entry.last_edge + INIT_WINDOW;
     endfunction
 
     function automatic void compare_records();
         forever begin
             expected_record item;
             actual_record   actual;
-            segment_log     entry;
             string          text;
             int             latency;
             bit             contended;
@@ -350,16 +332,7 @@ module payload_verifier_tb;
                 break;
             item   = expected_queue.pop_front();
             actual = actual_queue.pop_front();
-            entry  = segments[item.segment];
             text   = record_diff(item.record, actual.record);
-
-            if (item.has_alternate) begin
-                string other = record_diff(item.alternate, actual.record);
-                if (entry.choice == 0)
-                    entry.choice = (text == "") ? 1 : (other == "") ? 2 : 1;
-                if (entry.choice == 2)
-                    text = other;
-            end
             records_checked++;
             if (text != "")
                 fail(item.record.err_short || item.record.kind == CLASS_NONE ? "5.1/7.1" : "5.2/6.3/7.1",
@@ -382,14 +355,6 @@ module payload_verifier_tb;
             end
             if (latency < 1)
                 fail("7.2", $sformatf("record %s appeared %0d cycles after its last beat", record_text(actual.record), latency));
-
-            entry.delivered++;
-            if (item.last_of_segment)
-                entry.last_record_edge = actual.transfer_edge;
-            begin
-                reset_epoch epoch = resets[entry.reset_index];
-                epoch.delivered.push_back(actual.transfer_edge);
-            end
         end
     endfunction
 
@@ -421,8 +386,11 @@ module payload_verifier_tb;
         accepted_beats += measure_rate;
         if (partial_beats == 0) begin
             first_tuser = s_axis_tuser;
-            if (clear_state == CLEAR_PENDING && cycle + 1 > clears[clears.size() - 1].request_edge + 8)
-                fail("11", "a segment started after a pending clear should have been taken");
+            if (clear_state == CLEAR_PENDING) begin
+                clear_event pending_clear = clears[clears.size() - 1];
+                if (pending_clear.response_edge >= 0 && cycle + 1 > pending_clear.response_edge + 8)
+                    fail("11", "a segment started more than 8 cycles after the CLEAR response");
+            end
         end
         partial_beats++;
         beat_edges.push_back(cycle + 1);
@@ -500,16 +468,16 @@ module payload_verifier_tb;
             last_rst_n = rst_n;
         end
 
-        if (!rst_n && cycle >= core_fall_cycle + 2) begin
+        if (!rst_n && cycle >= core_fall_cycle + 3) begin
             if (s_axis_tready !== 1'b0)
-                fail("3.2", "s_axis_tready is not low from the 2nd clk edge of the core reset");
+                fail("3.2", "s_axis_tready is not low from the 3rd clk edge of the core reset");
             if (evt_valid !== 1'b0)
-                fail("3.2", "evt_valid is not low from the 2nd clk edge of the core reset");
+                fail("3.2", "evt_valid is not low from the 3rd clk edge of the core reset");
             outputs_judged = 1;
         end
 
         // Cut segment and lost records
-        if (flush_pending && cycle >= core_fall_cycle + 2) begin
+        if (flush_pending && cycle >= core_fall_cycle + 3) begin
             if (partial_beats > 0)
                 finish_segment(0);
             compare_records();
@@ -522,8 +490,6 @@ module payload_verifier_tb;
             end
             expected_queue.delete();
             model.core_reset();
-            foreach (init_window_end[n])
-                init_window_end[n] = 0;
             held_stall         = 0;
             presenting_record  = 0;
             previous_contended = 0;
@@ -553,8 +519,20 @@ module payload_verifier_tb;
     // ------------------------------------------------------------------------
     // Clear monitor
     // ------------------------------------------------------------------------
+    function automatic void cancel_clear();
+        clears.pop_back();
+        clear_state = CLEAR_IDLE;
+        if (epochs.size() > 0)
+            epochs[epochs.size() - 1].end_edge = 64'h7FFFFFFFFFFFFFFF;
+    endfunction
+
     function automatic void monitor_clear();
         if (s_axis_tready === 1'b1) begin
+            if (clear_state == CLEAR_PENDING) begin
+                clear_event pending_clear = clears[clears.size() - 1];
+                if (pending_clear.optional && cycle - pending_clear.dropped_edge > 100)
+                    cancel_clear();
+            end
             if (clear_state == CLEAR_RUNNING) begin
                 clear_event event_now = clears[clears.size() - 1];
                 event_now.end_edge = cycle;
@@ -581,23 +559,25 @@ module payload_verifier_tb;
                 pending.push_back(marker);
             end
         end
-        if (clear_state == CLEAR_PENDING && cycle - clears[clears.size() - 1].request_edge > 4000) begin
-            fail("11", "clear never taken");
-            clear_state = CLEAR_IDLE;
+        if (clear_state == CLEAR_PENDING) begin
+            clear_event pending_clear = clears[clears.size() - 1];
+            if (!pending_clear.optional && cycle - pending_clear.request_edge > 4000) begin
+                fail("11", "clear never taken");
+                clear_state = CLEAR_IDLE;
+            end
         end
     endfunction
 
-    function automatic void request_clear(longint at_edge);
+    function automatic clear_event request_clear(longint at_edge);
         clear_event event_now;
-        if (clear_state == CLEAR_RUNNING || core_in_reset)
-            return;
-        if (clear_state == CLEAR_PENDING)
-            return;
+        if (clear_state != CLEAR_IDLE || core_in_reset)
+            return null;
         event_now = new();
         event_now.request_edge = at_edge;
         clears.push_back(event_now);
         clear_state = CLEAR_PENDING;
         close_count_epoch(at_edge);
+        return event_now;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -631,6 +611,10 @@ module payload_verifier_tb;
             read_now = null;
         end
         if (write_now != null) begin
+            if (write_now.clear != null && clear_state == CLEAR_PENDING && clears[clears.size() - 1] == write_now.clear) begin
+                write_now.clear.optional     = 1;
+                write_now.clear.dropped_edge = cycle;
+            end
             write_now.dropped = 1;
             write_now.done    = 1;
             write_now = null;
@@ -740,7 +724,7 @@ module payload_verifier_tb;
         end
         if (!axil_rst_n && cycle >= axil_fall_cycle + 5) begin
             if (s_axil_arready !== 1'b0 || s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0)
-                fail("3.2", "AXI ready outputs not low from the 2nd axil_clk edge of the AXI reset");
+                fail("3.2", "AXI ready outputs not low from the 3rd axil_clk edge of the AXI reset");
             if (s_axil_rvalid !== 1'b0 || s_axil_bvalid !== 1'b0)
                 fail("3.2", "AXI response valid during the AXI reset");
             axil_judged = 1;
@@ -777,6 +761,9 @@ module payload_verifier_tb;
                     read_now.response  = s_axil_rresp;
                     read_now.done_edge = at_edge;
                     read_now.done      = 1;
+                    if (verbose)
+                        $display("BENCH read %04h: %08h resp %0d, AR at %0d", read_now.address, s_axil_rdata,
+                                 s_axil_rresp, read_now.address_edge);
                     finished_reads.push_back(read_now);
                     read_now = null;
                 end
@@ -796,8 +783,8 @@ module payload_verifier_tb;
             if (!write_now.accepted) begin
                 write_now.accepted = 1;
                 if ((write_now.address & 16'hFFFC) == ADDR_CONTROL && write_now.strobe[0] && write_now.data[0])
-                    request_clear(write_now.address_edge > write_now.data_edge ? write_now.address_edge
-                                                                                : write_now.data_edge);
+                    write_now.clear = request_clear(write_now.address_edge > write_now.data_edge ?
+                                                    write_now.address_edge : write_now.data_edge);
             end
         end
         if (s_axil_bvalid === 1'b1) begin
@@ -812,6 +799,12 @@ module payload_verifier_tb;
                     write_now.response  = s_axil_bresp;
                     write_now.done_edge = at_edge;
                     write_now.done      = 1;
+                    if (write_now.clear != null) begin
+                        write_now.clear.response_edge = at_edge;
+                        if (s_axil_bresp != RESP_OKAY && clear_state == CLEAR_PENDING &&
+                            clears[clears.size() - 1] == write_now.clear)
+                            cancel_clear();
+                    end
                     finished_writes.push_back(write_now);
                     write_now = null;
                 end
@@ -843,7 +836,7 @@ module payload_verifier_tb;
     function automatic void check_known();
         if (!outputs_judged)
             return;
-        if (!core_in_reset || cycle >= core_fall_cycle + 2) begin
+        if (!core_in_reset || cycle >= core_fall_cycle + 3) begin
             if ($isunknown(s_axis_tready) || $isunknown(evt_valid))
                 fail("2", $sformatf("stream ready or event valid is unknown (%b %b)", s_axis_tready, evt_valid));
             if (evt_valid === 1'b1 && $isunknown(evt_data))
@@ -943,12 +936,14 @@ module payload_verifier_tb;
         return -1;
     endfunction
 
-    // 0 unsure, 1 clear running, 2 no clear
+    // 0 unsure, 1 clear running, 2 no clear. A read accepted after the
+    // CLEAR write's B handshake sees the clear, an earlier one may or may not.
     function automatic int clear_phase(axi_request request);
         foreach (clears[i]) begin
             longint stop = clears[i].end_edge < 0 ? 64'h7FFFFFFFFFFFFFFF : clears[i].end_edge;
             if (request.done_edge >= clears[i].request_edge - 12 && request.address_edge <= stop + 8) begin
-                if (request.address_edge >= clears[i].request_edge + 8 && request.response_edge <= stop - 8)
+                if (clears[i].response_edge >= 0 && request.address_edge > clears[i].response_edge &&
+                    request.response_edge <= stop - 8)
                     return 1;
                 return 0;
             end
@@ -960,7 +955,6 @@ module payload_verifier_tb;
         int         epoch_index = count_epoch_at(request);
         int         low [4];
         int         high[4];
-        logic [31:0] low_word, high_word;
         if (epoch_index < 0)
             return;
         counters_checked++;
@@ -975,8 +969,7 @@ module payload_verifier_tb;
             for (int i = 0; i < 4; i++) begin
                 if (entry.first_edge <= request.response_edge)
                     high[i] += entry.increments[i];
-                if (entry.last_record_edge >= 0 && entry.delivered == entry.records &&
-                    entry.last_record_edge <= request.address_edge - 64)
+                if (entry.last_edge <= request.address_edge - 64)
                     low[i] += entry.increments[i];
             end
         end
@@ -1069,6 +1062,8 @@ module payload_verifier_tb;
         return -1;
     endfunction
 
+    // RECORDS and SEGMENTS are held to the counter bounds: every segment whose
+    // last beat came 64 cycles before AR, none that started after rvalid.
     function automatic void check_totals(axi_request request, bit records);
         int         index = reset_index_at(request.address_edge);
         reset_epoch epoch = resets[index];
@@ -1079,20 +1074,16 @@ module payload_verifier_tb;
             return;
         foreach (segments[s]) begin
             segment_log entry = segments[s];
-            if (entry.reset_index != index)
+            if (entry.reset_index != index || !entry.complete)
                 continue;
             if (entry.first_edge <= request.response_edge)
                 high += records ? entry.records : 1;
-            if (!records && !entry.discarded && entry.complete && entry.last_edge <= request.address_edge - 64)
-                low++;
+            if (entry.last_edge <= request.address_edge - 64)
+                low += records ? entry.records : 1;
         end
-        if (records)
-            foreach (epoch.delivered[i])
-                if (epoch.delivered[i] <= request.address_edge - 64)
-                    low++;
         if (request.read_data < low || request.read_data > high)
-            fail("9.1", $sformatf("%s reads %0d, expected %0d to %0d", records ? "RECORDS" : "SEGMENTS",
-                                  request.read_data, low, high));
+            fail("9.1", $sformatf("%s reads %0d, expected %0d to %0d (AR at %0d)", records ? "RECORDS" : "SEGMENTS",
+                                  request.read_data, low, high, request.address_edge));
     endfunction
 
     function automatic void check_write(axi_request request);
@@ -1189,9 +1180,13 @@ module payload_verifier_tb;
         logic [31:0] data;
         logic [1:0]  response;
         axi_read(address, data, response);
-        if (response !== expected_response || data !== expected)
+        if (response !== expected_response || (expected_response != RESP_SLVERR && data !== expected))
             fail(section, $sformatf("read of %04h: %08h resp %0d, expected %08h resp %0d", address, data, response,
                                     expected, expected_response));
+    endtask
+
+    task automatic read_count_check(int connection, bit upper, logic [31:0] expected);
+        read_check(ADDR_COUNT + 8 * connection + 4 * upper, expected, RESP_OKAY, "8");
     endtask
 
     // Background register polling
@@ -1227,7 +1222,7 @@ module payload_verifier_tb;
         rst_n = 1'b1;
     endtask
 
-    task automatic axil_reset(int length = 4);
+    task automatic axil_reset(int length = 5);
         @(posedge axil_clk);
         #(period_ns * 0.1);
         axil_rst_n = 1'b0;
@@ -1283,9 +1278,6 @@ module payload_verifier_tb;
     endfunction
 
     // Mixed traffic: ordering events and rare errors, spread over connections
-    int  mix_beats                   = 0;
-    longint mix_settle [CONNECTIONS] = '{default: 0};
-
     task automatic mixed_traffic(int beats, int connection_list[$], int event_percent, int error_percent,
                                  int max_chunks = 18, bit idle_gaps = 0);
         int sent = 0;
@@ -1294,14 +1286,9 @@ module payload_verifier_tb;
             connection_stream stream     = stream_of(connection);
             stream_item       item;
             int               pick       = $urandom_range(99);
-            bit               restricted = !stream.started || mix_beats < mix_settle[connection];
 
-            if (!stream.started || restricted) begin
+            if (!stream.started) begin
                 item = next_segment(stream, max_chunks);
-                if (!stream.started)
-                    mix_settle[connection] = mix_beats + item.beats() + INIT_WINDOW + 2;
-                else
-                    mix_settle[connection] = mix_beats + item.beats() + INIT_WINDOW + 2;
                 stream.started = 1;
             end else if (pick < event_percent) begin
                 int lengths[$] = random_lengths($urandom_range(4, 1));
@@ -1334,11 +1321,10 @@ module payload_verifier_tb;
             end else begin
                 item = next_segment(stream, max_chunks);
             end
-            if ($urandom_range(99) < error_percent && !restricted)
+            if ($urandom_range(99) < error_percent)
                 corrupt_random(item);
             if (idle_gaps)
                 random_gaps(item, 10, 6);
-            mix_beats += item.beats();
             sent += item.beats();
             keep_fed(4);
             send(item);
@@ -1394,6 +1380,53 @@ module payload_verifier_tb;
         outcome = scratch.predict(data, 10'd5, 32'h80000000);
         if (!outcome.records[0].err_pattern || !outcome.records[0].err_crc || outcome.records[0].first_bad != 100)
             fail("5.2", "model misses a pattern fault");
+
+        // Corrupted first offset: CRC only, then a new base, then confirmed
+        scratch.resync = 0;
+        outcome = model_step(scratch, 32'h00100000, 32'h5000, '{128, 128, 128}, 6);
+        if (!outcome.initializes || outcome.records[0].kind != CLASS_FIRST || !outcome.records[0].err_crc ||
+            outcome.records[0].err_offset || record_flagged(outcome.records[1]) || record_flagged(outcome.records[2]))
+            fail("6.4", "model on a corrupted first offset");
+        outcome = model_step(scratch, 32'h00100180, 32'h5180, '{128, 128});
+        if (!outcome.rebases || outcome.records[0].kind != CLASS_IN_ORDER || record_flagged(outcome.records[0]) ||
+            record_flagged(outcome.records[1]))
+            fail("6.4", "model does not move an unconfirmed base");
+        outcome = model_step(scratch, 32'h00100280, 32'h5280, '{64});
+        if (!outcome.confirmed || outcome.rebases || record_flagged(outcome.records[0]))
+            fail("6.4", "model does not confirm a base");
+        outcome = model_step(scratch, 32'h001002C0, 32'h52C0, '{128, 128}, 134);
+        if (!outcome.records[1].err_offset || outcome.records[0].err_offset)
+            fail("6.3", "model misses OFFSET on a confirmed base");
+
+        // Distances of exactly 2^31 behind and 2^30 ahead
+        outcome = model_step(scratch, 32'h003C0, 32'h800053C0, '{64});
+        if (outcome.update_row != 1 || outcome.records[0].kind != CLASS_DUPLICATE)
+            fail("6.2", "model at a distance of 2^31");
+        outcome = model_step(scratch, 32'h401003C0, 32'h400053C0, '{64});
+        if (outcome.update_row != 0 || outcome.records[0].kind != CLASS_GAP || outcome.expected != 32'h40100400)
+            fail("6.2", "model at a distance of 2^30");
+    endfunction
+
+    // One segment of good chunks on connection 9 of a scratch model,
+    // with one byte of it flipped when flip is given
+    function automatic pv_outcome model_step(pv_model scratch, logic [31:0] offset, logic [31:0] sequence_number,
+                                             int lengths[$], int flip = -1);
+        logic [7:0] data[];
+        pv_outcome  outcome;
+        int         total = 0;
+        int         at    = 0;
+        foreach (lengths[i])
+            total += lengths[i];
+        data = new[total];
+        foreach (lengths[i]) begin
+            build_chunk(data, at, lengths[i], 10'd9, offset + at, sequence_number + at);
+            at += lengths[i];
+        end
+        if (flip >= 0)
+            data[flip] ^= 8'h40;
+        outcome = scratch.predict(data, 10'd9, sequence_number);
+        scratch.commit(outcome, 10'd9);
+        return outcome;
     endfunction
 
     task automatic start_up();
@@ -1490,6 +1523,27 @@ module payload_verifier_tb;
         end
         wait_stream();
         expect_full_rate = 0;
+
+        // Any length, a bubble after half the beats, CRC and pattern faults
+        for (int i = 0; i < 300; i++) begin
+            int lengths[$];
+            int at = 0;
+            repeat ($urandom_range(5, 1))
+                lengths.push_back($urandom_range(CHUNK_MAX, CHUNK_MIN));
+            item = build_segment(stream, stream.next, lengths);
+            stream.next += item.data.size();
+            foreach (lengths[c]) begin
+                case ($urandom_range(5))
+                    0: flip_byte(item, at + 12 + $urandom_range(3), 8'(1 << $urandom_range(7)));
+                    1: flip_byte(item, at + STAMP_BYTES + $urandom_range(lengths[c] - STAMP_BYTES - 1), 8'h10);
+                    default: ;
+                endcase
+                at += lengths[c];
+            end
+            random_gaps(item, 50, 2);
+            keep_fed(2);
+            send(item);
+        end
         drain();
     endtask
 
@@ -1567,13 +1621,11 @@ module payload_verifier_tb;
 
     task automatic test_ordering();
         connection_stream stream;
-        int               lengths[$];
+        logic [31:0]      position;
 
         // Every row of the update table, one connection
         stream = stream_of(5);
         send_at(stream, 0,    '{128, 128});
-        wait_stream();
-        cycles(40);
         send_at(stream, 256,  '{256});                 // in order, no range
         send_at(stream, 0,    '{128});                 // duplicate
         send_at(stream, 384,  '{64, 128, 128});        // duplicate, overlap, in order
@@ -1595,8 +1647,6 @@ module payload_verifier_tb;
         stream.offset_base   = 32'hFFFFFE00;
         stream.sequence_base = 32'hFFFFFF40;
         send_at(stream, 0, '{128, 128});
-        wait_stream();
-        cycles(40);
         send_at(stream, 256, '{512, 64});
         send_at(stream, 2048, '{128});
         send_at(stream, 832, '{512, 512, 192});
@@ -1604,15 +1654,29 @@ module payload_verifier_tb;
         send_at(stream, 2176, '{256});
         wait_stream();
 
-        // Serial comparison across half the number space
+        // Hole never filled, far-ahead row and distances of 2^31
         stream = stream_of(7);
-        send_at(stream, 0, '{64});
-        wait_stream();
-        cycles(40);
-        send_at(stream, 32'h7FFF0000, '{64});         // far gap
-        send_at(stream, 32'h80010000, '{64});         // behind E, duplicate
-        send_at(stream, 64, '{64});
-        send_at(stream, 32'h7FFFFFC0, '{64});
+        send_at(stream, 0,    '{64});
+        send_at(stream, 64,   '{64});
+        send_at(stream, 1024, '{128});                          // hole at 128
+        send_at(stream, 128 + FAR_AHEAD - 64, '{64});           // beyond the range, ignored
+        send_at(stream, 128 + FAR_AHEAD - 1, '{64});            // still ignored
+        send_at(stream, 128 + FAR_AHEAD, '{64});                // far ahead, hole given up
+        position = 128 + FAR_AHEAD + 64;
+        send_at(stream, 1024, '{128});                          // duplicate
+        send_at(stream, position, '{64, 64});
+        position += 128;
+        send_at(stream, position - 32'h80000000, '{64});        // exactly 2^31 behind
+        send_at(stream, position - 32'h80000000 + 64, '{128});
+        send_at(stream, position - 32'h7FFFFFC0, '{64, 128});
+        send_at(stream, position + FAR_AHEAD - 1, '{64});       // range 2^30 - 1 ahead
+        send_at(stream, position + FAR_AHEAD - 65, '{64});      // range widened
+        send_at(stream, position - 64, '{128});                 // in order, range beyond
+        position += 64;
+        send_at(stream, position + 32'h7FFF0000, '{64});        // far ahead, range given up
+        position += 32'h7FFF0000 + 64;
+        send_at(stream, position, '{64});
+        send_at(stream, position + 32'h40000000, '{64, 64});    // exactly 2^30 ahead
         wait_stream();
 
         // Back-to-back minimum segments of one connection
@@ -1666,18 +1730,30 @@ module payload_verifier_tb;
         wait_stream();
         expect_full_rate = 0;
 
-        // New connections, the second segment inside the initialization window
+        // New connections, back to back at the minimum size
+        expect_full_rate = 1;
         for (int c = 0; c < 24; c++) begin
             stream = stream_of(600 + 7 * c);
-            send(next_segment(stream, 2));
-            if (c % 2)
-                send(next_segment(stream, 1));
-            if (c % 3 == 0)
-                send(next_segment(stream, 1));
+            for (int k = 0; k < 2 + c % 3; k++) begin
+                send(build_segment(stream, stream.next, '{64}));
+                stream.next += 64;
+            end
+            if (c % 4 == 3)
+                send(next_segment(stream, 2));
+            keep_fed(4);
         end
         wait_stream();
+        expect_full_rate = 0;
+
+        // Interleaved first segments of new connections
+        for (int k = 0; k < 3; k++)
+            for (int c = 0; c < 6; c++) begin
+                stream = stream_of(800 + c);
+                send(build_segment(stream, stream.next, k == 1 && c % 2 ? '{96} : '{64}));
+                stream.next += k == 1 && c % 2 ? 96 : 64;
+            end
         drain();
-        for (int row = 0; row < 8; row++)
+        for (int row = 0; row < 9; row++)
             if (update_rows[row] == 0)
                 fail("6.2", $sformatf("bench coverage: update row %0d never taken", row));
     endtask
@@ -1736,27 +1812,52 @@ module payload_verifier_tb;
             keep_fed(3);
         end
 
-        // Corrupted first stamp of connections not seen
+        // Corrupted first stamp of connections not seen, followed at once
         wait_stream();
         expect_full_rate = 0;
-        for (int c = 0; c < 16; c++) begin
+        for (int c = 0; c < 18; c++) begin
             connection_stream fresh = stream_of(700 + c);
             item = build_segment(fresh, fresh.next, '{128, 128});
             fresh.next += item.data.size();
-            case (c % 4)
+            case (c % 6)
                 0: flip_byte(item, 8, 8'h01);
                 1: flip_byte(item, 0, 8'h04);
                 2: flip_byte(item, 40, 8'h20);
                 3: flip_byte(item, 13, 8'h02);
+                4: flip_byte(item, 6, 8'h40);
+                5: begin
+                    flip_byte(item, 4, 8'h80);
+                    flip_byte(item, 128 + 5, 8'h01);
+                end
             endcase
             send(item);
             send(next_segment(fresh, 2));
-            cycles(20);
+            if (c % 2)
+                send(next_segment(fresh, 1));
         end
         wait_stream();
-        cycles(40);
-        for (int c = 0; c < 16; c++)
+        for (int c = 0; c < 18; c++)
             send(next_segment(stream_of(700 + c), 2));
+
+        // Offset bit 22 of a first stamp: only its CRC flag, the next
+        // segment moves the base and the one after confirms it
+        begin
+            connection_stream fresh = stream_of(730);
+            item = build_segment(fresh, fresh.next, '{128, 128, 128});
+            fresh.next += item.data.size();
+            flip_byte(item, 6, 8'h40);
+            send(item);
+            send(next_segment(fresh, 3));
+            send(next_segment(fresh, 3));
+            item = build_segment(fresh, fresh.next, '{128, 128});
+            fresh.next += item.data.size();
+            flip_byte(item, 128 + 6, 8'h40);
+            send(item);
+            send(next_segment(fresh, 3));
+            drain();
+            read_count_check(730, 0, 32'h0000_0000);
+            read_count_check(730, 1, 32'h0001_0002);
+        end
 
         // Pattern seeds of zero
         begin
@@ -1782,6 +1883,8 @@ module payload_verifier_tb;
             send(item);
         end
         drain();
+        if (rebases == 0 || confirms == 0)
+            fail("6.4", $sformatf("bench coverage: %0d bases replaced, %0d confirmed", rebases, confirms));
     endtask
 
     task automatic test_framing();
@@ -1862,6 +1965,17 @@ module payload_verifier_tb;
             keep_fed(8);
         end
         drain();
+
+        // One-beat segments cycling over three connections of one bank
+        for (int i = 0; i < 900; i++) begin
+            send(build_segment(stream_of(100 + 4 * (i % 3)), 0, '{}, 1 + i % 32));
+            keep_fed(8);
+        end
+        drain();
+        for (int c = 0; c < 3; c++) begin
+            read_count_check(100 + 4 * c, 0, 32'd0);
+            read_count_check(100 + 4 * c, 1, 32'd300 << 16);
+        end
 
         // Stamp counter saturation and record number wrap
         stream = stream_of(1000);
@@ -1967,19 +2081,20 @@ module payload_verifier_tb;
             core_reset(8);
         end else begin
             repeat (offset) @(posedge axil_clk);
-            axil_reset(4);
+            axil_reset(5);
         end
         while (!request.done)
             @(posedge clk);
         if (!core) begin
-            // Read at the first axil_clk cycle after the AXI reset
+            // Read from the first axil_clk edge after the AXI reset. The 5th
+            // edge after the rise is 10 clk cycles on, and the transfer one
+            // axil_clk edge later.
             axi_request next = new();
-            longint     rise = cycle;
             next.address = ADDR_COUNT + 8 * connection;
             read_queue.push_back(next);
             while (!next.done)
                 @(posedge clk);
-            if (next.address_edge - axil_rise_cycle > 10)
+            if (next.dropped || next.address_edge - axil_rise_cycle > 11)
                 fail("3.2", $sformatf("arready took %0d clk cycles after the AXI reset", next.address_edge - axil_rise_cycle));
         end else begin
             wait_sweep();
@@ -2006,10 +2121,10 @@ module payload_verifier_tb;
                     if (round != 1)
                         core_reset(8 + $urandom_range(1) * $urandom_range(20));
                     if (round == 1)
-                        axil_reset(4);
+                        axil_reset(5);
                     if (round == 2) begin
                         cycles($urandom_range(5));
-                        axil_reset(4 + $urandom_range(3));
+                        axil_reset(5 + $urandom_range(3));
                     end
                 end
             join
@@ -2045,6 +2160,114 @@ module payload_verifier_tb;
         send(next_segment(stream_of(10), 2));
         drain();
         read_check(ADDR_STATUS, 32'h0, RESP_OKAY, "6.5");
+
+        // Core reset in mid-segment with tuser held, at a chunk boundary
+        // and inside a chunk, then other segments that resync discards
+        for (int cut = 0; cut < 2; cut++) begin
+            connection_stream stream = stream_of(connection_list[cut]);
+            connection_stream other  = stream_of(connection_list[cut + 2]);
+            stream_item       item   = build_segment(stream, stream.next, '{320, 320});
+            int               beat   = cut ? 5 : 10;
+            stream.next += item.data.size();
+            item.hold_tuser = 1;
+            item.gaps[beat] = 40;
+            send(item);
+            while (!(sending == item && beat_index == beat))
+                @(posedge clk);
+            core_reset(8);
+            wait_sweep();
+            cycles(20);
+            read_check(ADDR_STATUS, 32'h2, RESP_OKAY, "6.5");
+            wait_stream();
+            send(build_segment(other, other.next, '{}, 40));
+            item = build_segment(other, other.next, '{128});
+            item.connection = connection_list[cut + 4];
+            send(item);
+            item = build_segment(other, other.next, '{128});
+            flip_byte(item, 9, 8'h01);
+            send(item);
+            drain();
+            read_check(ADDR_STATUS, 32'h2, RESP_OKAY, "6.5");
+            read_check(ADDR_SEGMENTS, 32'd4, RESP_OKAY, "6.5/9.1");
+            read_check(ADDR_RECORDS, 32'd0, RESP_OKAY, "6.5/9.1");
+
+            // A clear neither enters nor ends resync
+            axi_write(ADDR_CONTROL, 32'h1, 4'h1, response);
+            cycles(400);
+            read_check(ADDR_STATUS, 32'h2, RESP_OKAY, "6.5");
+            send(next_segment(other, 2));
+            drain();
+            read_check(ADDR_STATUS, 32'h0, RESP_OKAY, "6.5");
+            read_check(ADDR_SEGMENTS, 32'd5, RESP_OKAY, "9.1");
+        end
+
+        // CLEAR written in the sweep is refused and not carried out
+        core_reset(8);
+        cycles(60);
+        axi_write(ADDR_CONTROL, 32'h1, 4'hF, response);
+        if (response !== RESP_SLVERR)
+            fail("9.2", $sformatf("CLEAR in the sweep: resp %0d, expected SLVERR", response));
+        wait_sweep();
+        repeat (300) begin
+            @(posedge clk);
+            if (s_axis_tready !== 1'b1) begin
+                fail("9.2", "CLEAR written in the sweep was carried out");
+                break;
+            end
+        end
+        read_check(ADDR_STATUS, 32'h2, RESP_OKAY, "9.2");
+        read_check(ADDR_CONTROL, 32'h0, RESP_OKAY, "9.2");
+        send(next_segment(stream_of(10), 2));
+        drain();
+
+        // Requests in the first cycle after each reset at its minimum length
+        fork
+            core_reset(8);
+            begin
+                @(posedge rst_n);
+                read_check(ADDR_COUNT + 8 * 10, 32'h0, RESP_SLVERR, "3.2/9.2");
+            end
+            begin
+                @(posedge rst_n);
+                read_check(ADDR_ID, ID_VALUE, RESP_OKAY, "3.2");
+            end
+        join
+        wait_sweep();
+        fork
+            axil_reset(5);
+            begin
+                @(posedge axil_rst_n);
+                axi_write(ADDR_ID, 32'h0, 4'hF, response);
+                if (response !== RESP_OKAY)
+                    fail("3.2", $sformatf("write in the first cycle after the AXI reset: resp %0d", response));
+            end
+            begin
+                @(posedge axil_rst_n);
+                read_check(ADDR_RECORDS, 32'h0, RESP_OKAY, "3.2");
+            end
+        join
+
+        // CLEAR cut by an AXI reset after its handshakes may or may not happen
+        send(next_segment(stream_of(11), 2));
+        drain();
+        for (int round = 0; round < 2; round++) begin
+            axi_request request = new();
+            request.write   = 1;
+            request.address = ADDR_CONTROL;
+            request.data    = 32'h1;
+            request.strobe  = 4'h1;
+            request.ready_delay = 3;
+            write_queue.push_back(request);
+            while (!request.accepted)
+                @(posedge clk);
+            if (round)
+                cycles(2);
+            axil_reset(5);
+            cycles(600);
+            send(next_segment(stream_of(11), 2));
+            drain();
+            read_check(ADDR_CONTROL, 32'h0, RESP_OKAY, "9.2");
+        end
 
         // Core reset at every cycle of a counter read
         for (int connection = 0; connection < 2; connection++)
@@ -2090,7 +2313,7 @@ module payload_verifier_tb;
                 cycles(300);
                 fork
                     core_reset(8);
-                    axil_reset(4);
+                    axil_reset(5);
                 join
             end
         join
@@ -2204,6 +2427,90 @@ module payload_verifier_tb;
         foreach (connection_list[i])
             send(next_segment(stream_of(connection_list[i]), 2));
         drain();
+
+        // Clear while both write-back registers hold one connection, idle
+        // and then with its segments queued behind the clear
+        for (int round = 0; round < 2; round++) begin
+            connection_stream stream = stream_of(26);
+            for (int i = 0; i < 12; i++) begin
+                stream_item item = build_segment(stream, (i % 3 == 2) ? stream.next - 64 : stream.next, '{64});
+                if (i % 3 != 2)
+                    stream.next += 64;
+                if (i % 2)
+                    flip_byte(item, 30, 8'h01);
+                send(item);
+            end
+            if (round == 0) begin
+                wait_stream();
+                axi_write(ADDR_CONTROL, 32'h1, 4'h1, response);
+                cycles(400);
+                read_count_check(26, 0, 32'h0);
+                read_count_check(26, 1, 32'h0);
+            end else begin
+                while (send_queue.size() > 6)
+                    @(posedge clk);
+                axi_write(ADDR_CONTROL, 32'h1, 4'h1, response);
+            end
+            send(next_segment(stream, 2));
+            drain();
+            if (round == 0) begin
+                read_count_check(26, 0, 32'h0);
+                read_count_check(26, 1, 32'h0);
+            end
+        end
+
+        // Counter reads racing the write-back of a connection in one bank
+        begin
+            connection_stream held  = stream_of(40);
+            connection_stream other = stream_of(44);
+            send(next_segment(held, 1));
+            send(next_segment(other, 1));
+            drain();
+            for (int k = 0; k < 24; k++) begin
+                stream_item item = build_segment(held, held.next - 64, '{64});
+                flip_byte(item, 30, 8'h01);
+                send(item);
+                drain(70);
+                item = build_segment(k % 2 ? other : held, (k % 2 ? other.next : held.next) - 64, '{64});
+                flip_byte(item, 30, 8'h01);
+                send(item);
+                cycles(k);
+                axi_read(ADDR_COUNT + 8 * 40 + 4 * (k % 3 == 0), data, response);
+                axi_read(ADDR_COUNT + 8 * 44 + 4 * (k % 3 == 1), data, response);
+            end
+            drain();
+        end
+
+        // Core register writes against reads in progress, then a CLEAR
+        for (int i = 0; i < 32; i++) begin
+            logic [15:0] target;
+            logic [1:0]  write_response;
+            case (i % 5)
+                0: target = ADDR_CONTROL;
+                1: target = ADDR_RECORDS;
+                2: target = ADDR_COUNT + 8 * connection_list[i % 6] + 4 * (i % 2);
+                3: target = ADDR_STATUS;
+                4: target = ADDR_SEGMENTS;
+            endcase
+            fork
+                axi_read(i % 4 ? ADDR_COUNT + 8 * connection_list[i % 6] + 4 * (i % 2) : ADDR_RECORDS,
+                         data, response, i % 3, (i / 8) % 2);
+                axi_write(target, i % 5 ? $urandom : 32'hFFFFFFFE, 4'hF, write_response, i % 3, (i / 3) % 3,
+                          (i / 4) % 2);
+            join
+        end
+        for (int i = 0; i < 4; i++) begin
+            int clears_before = clears.size();
+            fork
+                axi_read(ADDR_COUNT + 8 * connection_list[i], data, response, 4);
+                axi_write(ADDR_CONTROL, 32'h1, 4'h1, response, i, i % 2);
+            join
+            cycles(400);
+            read_check(ADDR_CONTROL, 32'h0, RESP_OKAY, "11");
+            if (clear_state != CLEAR_IDLE || clears.size() != clears_before + 1 || clears[clears.size() - 1].end_edge < 0)
+                fail("11", "CLEAR written against a read in progress was not carried out");
+            read_count_check(connection_list[i], 0, 32'h0);
+        end
 
         // Core reset in mid-traffic, connections resume
         polling = 1;
@@ -2361,11 +2668,8 @@ module payload_verifier_tb;
         verbose = $test$plusargs("verbose");
         void'($urandom(seed));
         max_cycles = 400000;
-        foreach (init_window_end[n]) begin
-            init_window_end[n] = 0;
+        foreach (used_connection[n])
             used_connection[n] = 0;
-            mix_settle[n]      = 0;
-        end
         ready_low_before = -1000;
         $display("BENCH test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 

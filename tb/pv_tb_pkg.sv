@@ -14,6 +14,7 @@ package pv_tb_pkg;
         logic [7:0]  data[];
         logic [9:0]  connection      = 0;
         logic [31:0] sequence_number = 0;
+        bit          hold_tuser      = 0;
         int          gaps[];
 
         function int beats();
@@ -38,11 +39,7 @@ package pv_tb_pkg;
     // ------------------------------------------------------------------------
     class expected_record;
         record_t record          = '0;
-        record_t alternate       = '0;
-        bit      has_alternate   = 0;
-        int      segment         = 0;
         longint  last_beat_edge  = 0;
-        bit      last_of_segment = 0;
     endclass
 
     class pending_segment;
@@ -69,13 +66,10 @@ package pv_tb_pkg;
         logic [9:0]  connection       = 0;
         longint      first_edge       = 0;
         longint      last_edge        = 0;
-        longint      last_record_edge = -1;
         int          records          = 0;
-        int          delivered        = 0;
         int          increments[4]    = '{default: 0};
         bit          discarded        = 0;
         bit          complete         = 0;
-        int          choice           = 0;
     endclass
 
     class reset_epoch;
@@ -84,7 +78,6 @@ package pv_tb_pkg;
         longint sweep_end         = -1;
         longint resync_first_edge = -1;
         longint resync_last_edge  = -1;
-        longint delivered[$];
     endclass
 
     // Counters hold one count from start_edge to end_edge
@@ -94,10 +87,14 @@ package pv_tb_pkg;
         int     reset_index = 0;
     endclass
 
+    // A clear whose write was cut by an AXI reset may or may not happen
     class clear_event;
-        longint request_edge = 0;
-        longint taken_edge   = -1;
-        longint end_edge     = -1;
+        longint request_edge  = 0;
+        longint response_edge = -1;
+        longint taken_edge    = -1;
+        longint end_edge      = -1;
+        bit     optional      = 0;
+        longint dropped_edge  = -1;
     endclass
 
     class axi_request;
@@ -118,6 +115,7 @@ package pv_tb_pkg;
         longint      data_edge        = -1;
         longint      response_edge    = -1;
         longint      done_edge        = -1;
+        clear_event  clear            = null;
     endclass
 
     function automatic string counter_name(int index);
