@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all cells synth floorplan place eqcheck early check-floorplan check-cells slvt-share FORCE
+.PHONY: all cells synth floorplan place cts grt route eco final views picture signoff check-clocks eqcheck eqcheck-placed early check-floorplan check-cells slvt-share FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -133,8 +133,139 @@ floorplan: $(FLOORPLAN_DEF)
 place: $(PLACE_DEF)
 
 # ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+CTS_ODB    = $(LAYOUT_DIR)/4_cts.odb
+GRT_ODB    = $(LAYOUT_DIR)/5_1_grt.odb
+ROUTE_ODB  = $(LAYOUT_DIR)/5_3_fillcell.odb
+ROUTE_DEF  = $(BUILD)/layout/5_route.def
+
+CTS_INPUTS   = flow/clock_tree.tcl flow/clock_repair.tcl $(LAYOUT_TOOL_TCL)
+
+$(STAMPS)/cts.stamp: FORCE | $(PLACE_ODB)
+	$(call stamp,$(PLACE_ODB) $(FLOW_SETTINGS) $(CTS_INPUTS),$(LAYOUT_MAKE))
+
+$(CTS_ODB): $(STAMPS)/cts.stamp
+	$(LAYOUT_MAKE) clean_cts
+	$(LAYOUT_MAKE) do-cts
+
+$(STAMPS)/grt.stamp: FORCE | $(CTS_ODB)
+	$(call stamp,$(CTS_ODB) $(FLOW_SETTINGS),$(LAYOUT_MAKE))
+
+$(GRT_ODB): $(STAMPS)/grt.stamp
+	$(LAYOUT_MAKE) clean_route
+	$(LAYOUT_MAKE) do-5_1_grt
+
+$(STAMPS)/route.stamp: FORCE | $(GRT_ODB)
+	$(call stamp,$(GRT_ODB) $(FLOW_SETTINGS),$(LAYOUT_MAKE))
+
+$(ROUTE_ODB): $(STAMPS)/route.stamp
+	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell
+
+$(ROUTE_DEF): $(ROUTE_ODB)
+	@mkdir -p $(dir $@)
+	$(call layout_def,$(abspath $<),$(abspath $@))
+
+cts: $(CTS_ODB)
+
+grt: $(GRT_ODB)
+
+route: $(ROUTE_DEF)
+
+# ----------------------------------------------------------------------------
+# ECO and final layout
+# ----------------------------------------------------------------------------
+
+# The ECO reads the parasitics that sign-off extracts from the routed DEF.
+SIGNOFF_CORES  ?= 4
+SIGNOFF         = signoff run signoff/payload_verifier.toml -j $(SIGNOFF_CORES) -D build=$(abspath $(BUILD))
+ROUTED_SIGNOFF  = $(BUILD)/signoff/routed
+ROUTED_SPEF     = $(ROUTED_SIGNOFF)/parasitics
+ECO_ODB         = $(LAYOUT_DIR)/5_route.odb
+
+FINAL_DEF     = $(BUILD)/layout/payload_verifier.def
+FINAL_GDS     = $(BUILD)/layout/payload_verifier.gds
+FINAL_NETLIST = $(BUILD)/layout/payload_verifier.v
+
+$(ROUTED_SIGNOFF)/report.json: $(ROUTE_DEF)
+	-$(SIGNOFF) --only slack,electrical -D layout=5_route --out $(ROUTED_SIGNOFF) > $(BUILD)/layout/routed_signoff.log 2>&1
+	@tail -3 $(BUILD)/layout/routed_signoff.log
+	test -s $(ROUTED_SPEF)/SS.spef -a -s $(ROUTED_SPEF)/FF.spef
+
+$(STAMPS)/eco.stamp: FORCE | $(ROUTED_SIGNOFF)/report.json
+	$(call stamp,$(ROUTE_ODB) flow/eco.tcl $(ROUTED_SPEF)/SS.spef $(ROUTED_SPEF)/FF.spef,$(LAYOUT_MAKE))
+
+$(ECO_ODB): $(STAMPS)/eco.stamp
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_PARASITICS="slow $(abspath $(ROUTED_SPEF))/SS.spef fast $(abspath $(ROUTED_SPEF))/FF.spef"
+	test -s $@
+
+$(STAMPS)/finish.stamp: FORCE | $(ECO_ODB)
+	$(call stamp,$(ECO_ODB) $(FLOW_SETTINGS) flow/final_report.tcl,$(LAYOUT_MAKE))
+
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(STAMPS)/finish.stamp
+	$(LAYOUT_MAKE) clean_finish
+	$(LAYOUT_MAKE) do-finish do-gds
+	cp $(LAYOUT_DIR)/6_final.def $(FINAL_DEF)
+	cp $(LAYOUT_DIR)/6_final.gds $(FINAL_GDS)
+	cp $(LAYOUT_DIR)/6_final.v $(FINAL_NETLIST)
+
+eco: $(ECO_ODB)
+
+final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR = $(BUILD)/views
+VIEWS     = $(addprefix $(VIEWS_DIR)/payload_verifier,.gds .lef _slow.lib _fast.lib .v .spef .sdc)
+
+# The timing models are written one corner a session, from constraints
+# without set_driving_cell, which would add the port driver to every arc.
+$(VIEWS) &: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) flow/views.tcl
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(LAYOUT_DIR)/6_final.sdc > $(VIEWS_DIR)/model.sdc
+	for corner in slow fast; do \
+	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	        CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath $(VIEWS_DIR))/model.sdc || exit 1; \
+	done
+	cp $(FINAL_GDS) $(VIEWS_DIR)/payload_verifier.gds
+	cp $(FINAL_NETLIST) $(VIEWS_DIR)/payload_verifier.v
+	cp $(LAYOUT_DIR)/6_final.spef $(VIEWS_DIR)/payload_verifier.spef
+	cp $(LAYOUT_DIR)/6_final.sdc $(VIEWS_DIR)/payload_verifier.sdc
+	rm $(VIEWS_DIR)/model.sdc
+	ls -l $(VIEWS)
+
+views: $(VIEWS)
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_DEF) IMAGE_FILE=doc/layout.png \
+	    openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/layout/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/layout/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+
+# Clock tree limits of the routed layout, in ps
+CLOCK_INSERTION_PS ?= 350
+CLOCK_SKEW_PS      ?= 60
+MACRO_OFFSET_PS    ?= 40
+
+check-clocks: $(FINAL_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(LAYOUT_DIR)/6_final.spef \
+	    LAYOUT_SDC=$(LAYOUT_DIR)/6_final.sdc REPORT_FILE=$(BUILD)/layout/clocks.rpt \
+	    INSERTION_MAX_PS=$(CLOCK_INSERTION_PS) SKEW_MAX_PS=$(CLOCK_SKEW_PS) MACRO_OFFSET_PS=$(MACRO_OFFSET_PS) \
+	    openroad -no_splash -exit scripts/clock_report.tcl > $(BUILD)/layout/clocks.log 2>&1 \
+	    || { tail -20 $(BUILD)/layout/clocks.log; exit 1; }
+	cat $(BUILD)/layout/clocks.rpt
 
 check-cells: $(PLACE_DEF) $(APPROVED_LIST)
 	tclsh scripts/check_cells.tcl $(APPROVED_LIST) $(PLACE_DEF)
@@ -148,11 +279,43 @@ check-floorplan: $(FLOORPLAN_DEF) $(PLACE_DEF)
 	CHECK_STAGE=floorplan LAYOUT_DEF=$(FLOORPLAN_DEF) $(CHECK_LAYOUT)
 	CHECK_STAGE=placed LAYOUT_DEF=$(PLACE_DEF) $(CHECK_LAYOUT)
 
-eqcheck: $(PLACE_NETLIST)
+# The routed netlist is the one proved; eqcheck-placed serves the
+# landing checks, which stop after placement.
+eqcheck: $(FINAL_NETLIST)
+	$(call eqcheck_run,$(abspath $(FINAL_NETLIST)))
+
+eqcheck-placed: $(PLACE_NETLIST)
 	$(call eqcheck_run,$(abspath $(PLACE_NETLIST)))
 
 early: $(PLACE_DEF)
 	signoff run signoff/payload_verifier.toml -j $(THREADS) --early $(PLACE_DEF) --out $(BUILD)/signoff/early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every step runs, and the target fails at the end if any of them failed.
+# The scan shift simulation and the reset check come from their own
+# include, on the routed netlist.
+SIGNOFF_STEPS = \
+    "signoff:$(SIGNOFF) --out $(BUILD)/signoff/payload_verifier" \
+    "check-cells:tclsh scripts/check_cells.tcl $(APPROVED_LIST) $(FINAL_DEF)" \
+    "slvt-share:tclsh scripts/slvt_share.tcl $(FINAL_DEF)" \
+    "check-floorplan:$(MAKE) --no-print-directory check-floorplan" \
+    "check-clocks:$(MAKE) --no-print-directory check-clocks" \
+    "eqcheck:$(MAKE) --no-print-directory eqcheck" \
+    "scan-sim:$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)" \
+    "xcheck:$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)"
+
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(APPROVED_LIST)
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    name=$${step%%:*}; \
+	    echo "=== $$name"; \
+	    bash -c "$${step#*:}" || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff steps failed:$$failed"; exit 1; fi; \
+	echo "signoff steps passed"
 
 -include tb/bench.mk model/model.mk
 -include scripts/checks.mk

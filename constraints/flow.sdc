@@ -24,11 +24,10 @@ source constraints/ports.sdc
 set_input_delay {*}$core_clock     0 [get_ports rst_n]
 set_input_delay {*}$register_clock 0 [get_ports axil_rst_n]
 
-# rst_n and axil_rst_n are asynchronous at the pins and feed only the first stage of their reset synchronizer, so each is bounded to one period of its clock with no hold check.
+# rst_n and axil_rst_n are asynchronous at the pins and feed only the first stage of their reset synchronizer, so each is bounded to one period of its clock.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports axil_rst_n]
-# The same two inputs have no hold relation to either clock because their synchronizers absorb any arrival time.
-set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
+# Hold from the two reset pins is kept, unlike in the functional mode, because the shift mode times it.
 
 # ----------------------------------------------------------------------------
 # Test controls

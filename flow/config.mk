@@ -53,6 +53,19 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export PLACE_DENSITY                 = 0.62
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_tree.tcl
+export POST_CTS_TCL           = $(DESIGN_DIR)/clock_repair.tcl
+export TREE_SDC_FILE          = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+
+CLOCK_BUFFERS = $(foreach size,4 6f 8 12f 16f,BUFx$(size)_ASAP7_75t_L)
+export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L \
+    -max_skew 20 -max_slew 60
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 

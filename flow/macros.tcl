@@ -85,11 +85,16 @@ if {[llength $event_banks] != 2} {
 lassign [size_of [lindex $event_banks 0]] bank_width bank_height
 set middle_bottom [expr {$core_bottom + $south_height}]
 set middle_top    [expr {$core_top - $north_height}]
-if {$middle_top - $middle_bottom < 2 * $bank_height + $edge_clearance} {
+# Each bank stands 2.16 um (8 rows) off the SRAM band beside it. Flush
+# with the band, the router could not clear a spacing fault between the
+# bank's lowest pin and the SRAM's obstruction.
+set band_gap 2.16
+if {$middle_top - $middle_bottom < 2 * ($bank_height + $band_gap) + $edge_clearance} {
     utl::error FLW 934 "middle band too low for the event queue banks"
 }
 set bank_x [expr {$core_right - $bank_width}]
-foreach inst [lreverse $event_banks] y [list $middle_bottom [expr {$middle_top - $bank_height}]] {
+set bank_rows [list [expr {$middle_bottom + $band_gap}] [expr {$middle_top - $band_gap - $bank_height}]]
+foreach inst [lreverse $event_banks] y $bank_rows {
     put $inst $bank_x $y R0
 }
 

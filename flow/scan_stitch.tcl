@@ -120,8 +120,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             }
         }
     }
-    set out_net [odb::dbNet_create $block "scan_out_net\[$chain\]"]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer\[$chain\]"]
+    # Names without brackets: the DEF carries a bracket in an instance name
+    # unescaped, and the SPEF escaped, so the two no longer match.
+    set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out_net
     $scan_out connect $out_net

@@ -7,10 +7,16 @@ include = "signoff/payload_verifier.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axil_clk"]]
 
+# The build folder and the layout stage can be given with -D, so that a
+# routed layout can be timed ahead of its ECO.
+[vars]
+build  = "build"
+layout = "payload_verifier"
+
 [files]
-synth = "build/synth/xbar32/payload_verifier.v"
-def   = "build/layout/6_final.def"
-gds   = "build/layout/6_final.gds"
+synth = "$build/synth/xbar32/payload_verifier.v"
+def   = "$build/layout/$layout.def"
+gds   = "$build/layout/payload_verifier.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -81,3 +87,48 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Unused register bits
+[[allow]]
+what = "unread_input"
+names = [
+    "s_axil_araddr[0]",
+    "s_axil_araddr[1]",
+    "s_axil_awaddr[0]",
+    "s_axil_awaddr[1]",
+    "s_axil_wdata[1]",
+    "s_axil_wdata[2]",
+    "s_axil_wdata[3]",
+    "s_axil_wdata[4]",
+    "s_axil_wdata[5]",
+    "s_axil_wdata[6]",
+    "s_axil_wdata[7]",
+    "s_axil_wdata[8]",
+    "s_axil_wdata[9]",
+    "s_axil_wdata[10]",
+    "s_axil_wdata[11]",
+    "s_axil_wdata[12]",
+    "s_axil_wdata[13]",
+    "s_axil_wdata[14]",
+    "s_axil_wdata[15]",
+    "s_axil_wdata[16]",
+    "s_axil_wdata[17]",
+    "s_axil_wdata[18]",
+    "s_axil_wdata[19]",
+    "s_axil_wdata[20]",
+    "s_axil_wdata[21]",
+    "s_axil_wdata[22]",
+    "s_axil_wdata[23]",
+    "s_axil_wdata[24]",
+    "s_axil_wdata[25]",
+    "s_axil_wdata[26]",
+    "s_axil_wdata[27]",
+    "s_axil_wdata[28]",
+    "s_axil_wdata[29]",
+    "s_axil_wdata[30]",
+    "s_axil_wdata[31]",
+    "s_axil_wstrb[1]",
+    "s_axil_wstrb[2]",
+    "s_axil_wstrb[3]",
+]
+reason = "the register map ignores byte address bits 1:0, and CONTROL, the only writable register, takes bit 0 under wstrb[0] alone"

@@ -1,0 +1,28 @@
+..
+   ==========================================================================
+   runs.rst
+   Layout runs of payload_verifier
+   ==========================================================================
+
+====
+Runs
+====
+
+Every run that decided something is listed in the following table. Slacks
+are those of the stage reached, at SS for setup and at FF for hold; from run
+03 on they are sign-off's, on its own parasitics of the routed layout. A
+dash marks a figure that the stage does not give. Each run has a record of
+its own in this folder.
+
+===  ===================  =========  =====  =========  ========  =====  ==========  ===========
+Run  Stage reached        WNS        TNS    Hold WNS   Overflow  DRC    Area        Utilization
+===  ===================  =========  =====  =========  ========  =====  ==========  ===========
+01   placement            +38.9 ps   0      -25.8 ps   --        --     14,499 um2  48%
+02   clock tree           +9.1 ps    0      +10.0 ps   --        --     --          --
+03   detailed route       +50.3 ps   0      -6.2 ps    0         1      14,981 um2  50%
+04   GDS, whole sign-off  +51.4 ps   0      +7.9 ps    0         0      14,907 um2  50%
+===  ===================  =========  =====  =========  ========  =====  ==========  ===========
+
+Run 01 is the flow through placement with ideal clocks, before any hold
+repair. Run 02 gives the figures after the repair that follows the tree.
+Run 03's hold miss is in the shift mode, on a reset input.
