@@ -44,3 +44,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # run over the macros and take vias down to every rail they cross.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The 8.36 um event queue banks fall between the core M5 straps, which fed
+# them through one or two vias a rail (2.3% drop). A grid of their own puts
+# M5 straps across each bank at a fifth of the core pitch.
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.300
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
