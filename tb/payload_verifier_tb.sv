@@ -996,6 +996,8 @@ module payload_verifier_tb;
 
         if (request.dropped)
             return;
+        if (request.response == RESP_SLVERR && request.read_data != 0)
+            fail("9.2", $sformatf("%s: SLVERR with rdata %08h", name, request.read_data));
         if (!mapped) begin
             if (request.response != RESP_DECERR || request.read_data != 0)
                 fail("9.1", $sformatf("%s: unmapped, got %08h resp %0d", name, request.read_data, request.response));
@@ -1180,7 +1182,7 @@ module payload_verifier_tb;
         logic [31:0] data;
         logic [1:0]  response;
         axi_read(address, data, response);
-        if (response !== expected_response || (expected_response != RESP_SLVERR && data !== expected))
+        if (response !== expected_response || data !== expected)
             fail(section, $sformatf("read of %04h: %08h resp %0d, expected %08h resp %0d", address, data, response,
                                     expected, expected_response));
     endtask
