@@ -283,3 +283,10 @@ about five buffers per input. The limits keep ``cells`` at 92,000, twice the
 first estimate, and the sign-off size check allows 1.5 times that, so the
 design is well inside it. SLVT cells stay at or below 25% of
 instances.
+
+13 Status
+=========
+
+The RTL is frozen at commit ``e358180``. A later change to ``rtl/`` needs a
+reason from a sign-off report, a review finding or a failing test, named in
+its commit message. The crossbar width is ``XBAR_BYTES = 32`` (run 00).

@@ -21,6 +21,7 @@ Run  Stage reached        WNS        TNS    Hold WNS   Overflow  DRC    Area    
 02   clock tree           +9.1 ps    0      +10.0 ps   --        --     --          --
 03   detailed route       +50.3 ps   0      -6.2 ps    0         1      14,981 um2  50%
 04   GDS, whole sign-off  +51.4 ps   0      +7.9 ps    0         0      14,907 um2  50%
+05   GDS, whole sign-off  +44.8 ps   0      +2.2 ps    0         0      --          50%
 ===  ===================  =========  =====  =========  ========  =====  ==========  ===========
 
 Run 01 is the flow through placement with ideal clocks, before any hold
