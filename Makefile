@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all cells synth floorplan place cts grt route eco final views picture signoff check-clocks eqcheck eqcheck-placed early check-floorplan check-cells slvt-share FORCE
+.PHONY: all cells synth floorplan place cts grt route eco eco-trial final views picture signoff check-clocks eqcheck eqcheck-placed early check-floorplan check-cells slvt-share FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -214,6 +214,24 @@ $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(STAMPS)/finish.stamp
 
 eco: $(ECO_ODB)
 
+# The ECO stage's repair branch runs on a copy of the routed layout with
+# misses planted by tests/cases/eco_plant_violations.tcl.
+ECO_TRIAL_DIR   = $(ORFS_HOME)/results/asap7/payload_verifier/eco_trial
+ECO_TRIAL_LOGS  = $(ORFS_HOME)/logs/asap7/payload_verifier/eco_trial
+ECO_TRIAL_SPEFS = ECO_PARASITICS="slow $(abspath $(ROUTED_SPEF))/SS.spef fast $(abspath $(ROUTED_SPEF))/FF.spef"
+
+eco-trial: $(ROUTE_ODB) $(ROUTED_SIGNOFF)/report.json $(APPROVED_LIST)
+	rm -rf $(ECO_TRIAL_DIR) $(ECO_TRIAL_LOGS) && mkdir -p $(ECO_TRIAL_DIR)
+	cp $(LAYOUT_DIR)/5_3_fillcell.odb $(LAYOUT_DIR)/5_1_grt.sdc $(ECO_TRIAL_DIR)/
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco_trial run RUN_SCRIPT=$(CURDIR)/tests/cases/eco_plant_violations.tcl \
+	    RUN_LOG_NAME_STEM=5_4_plant APPROVED_LIST=$(abspath $(APPROVED_LIST)) $(ECO_TRIAL_SPEFS) > /dev/null
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco_trial run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco $(ECO_TRIAL_SPEFS) > /dev/null
+	python3 scripts/eco_trial_check.py $(ECO_TRIAL_LOGS)/5_4_plant.log $(ECO_TRIAL_LOGS)/5_4_eco.log \
+	    $(ORFS_HOME)/reports/asap7/payload_verifier/eco_trial/5_4_eco_drc.rpt
+	$(call layout_def,$(abspath $(ECO_TRIAL_DIR))/5_route.odb,$(abspath $(BUILD))/layout/eco_trial.def)
+	$(SIGNOFF) --only slack -D layout=eco_trial --out $(BUILD)/signoff/eco_trial
+
 final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
 
 # ----------------------------------------------------------------------------
@@ -305,7 +323,8 @@ SIGNOFF_STEPS = \
     "check-clocks:$(MAKE) --no-print-directory check-clocks" \
     "eqcheck:$(MAKE) --no-print-directory eqcheck" \
     "scan-sim:$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)" \
-    "xcheck:$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)"
+    "xcheck:$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)" \
+    "eco-trial:$(MAKE) --no-print-directory eco-trial"
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(APPROVED_LIST)
 	@failed=""; \

@@ -38,7 +38,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+# The ECO times with sign-off's own parasitics, so it keeps only a small
+# margin for the new wires in place of the flow's hold margin, which at
+# 10 ps pads dozens of endpoints that meet and costs setup.
+set hold_margin  2
+set setup_margin 2
 set needs_repair [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0
                          || [dict get $before slew] > 0 || [dict get $before capacitance] > 0}]
 
@@ -46,7 +50,7 @@ set needs_repair [expr {[dict get $before setup] < 0 || [dict get $before hold] 
 # Repairs
 # ----------------------------------------------------------------------------
 
-proc repair_layout {needs_repair hold_margin} {
+proc repair_layout {needs_repair setup_margin hold_margin} {
     set block [ord::get_db_block]
     set placed [dict create]
     foreach inst [$block getInsts] {
@@ -59,7 +63,7 @@ proc repair_layout {needs_repair hold_margin} {
 
     if {$needs_repair} {
         repair_design
-        repair_timing -setup -setup_margin 0
+        repair_timing -setup -setup_margin $setup_margin
         repair_timing -hold -hold_margin $hold_margin
     }
 
@@ -107,14 +111,14 @@ proc repair_layout {needs_repair hold_margin} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement
-    estimate_parasitics -global_routing
-    utl::info FLW 954 "after, on estimates for new wires: [violations]"
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    utl::info FLW 954 "after, on the router's extraction: [violations]"
 }
 
 if {!$needs_repair && $drc_markers == 0} {
     utl::info FLW 952 "nothing to mend, the routed layout is kept as it is"
 } else {
-    repair_layout $needs_repair $hold_margin
+    repair_layout $needs_repair $setup_margin $hold_margin
 }
 
 # ----------------------------------------------------------------------------
