@@ -62,7 +62,7 @@ endef
 EQ_DIR = $(abspath $(BUILD))/eqcheck
 comma := ,
 
-define eqcheck_run
+define equivalence_run
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top payload_verifier -G XBAR_BYTES=$(XBAR_BYTES) $(addprefix --lib ,$(SLOW_LIBS)) \
 	    --remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found \
