@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all cells synth floorplan place cts grt route eco eco-trial final views picture signoff check-clocks eqcheck eqcheck-placed early check-floorplan check-cells slvt-share FORCE
+.PHONY: all cells synth floorplan place cts grt route eco eco-trial final views picture signoff check-clocks equivalence equivalence-placed early check-floorplan check-cells slvt-share FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -297,13 +297,13 @@ check-floorplan: $(FLOORPLAN_DEF) $(PLACE_DEF)
 	CHECK_STAGE=floorplan LAYOUT_DEF=$(FLOORPLAN_DEF) $(CHECK_LAYOUT)
 	CHECK_STAGE=placed LAYOUT_DEF=$(PLACE_DEF) $(CHECK_LAYOUT)
 
-# The routed netlist is the one proved; eqcheck-placed serves the
+# The routed netlist is the one proved; equivalence-placed serves the
 # landing checks, which stop after placement.
-eqcheck: $(FINAL_NETLIST)
-	$(call eqcheck_run,$(abspath $(FINAL_NETLIST)))
+equivalence: $(FINAL_NETLIST)
+	$(call equivalence_run,$(abspath $(FINAL_NETLIST)))
 
-eqcheck-placed: $(PLACE_NETLIST)
-	$(call eqcheck_run,$(abspath $(PLACE_NETLIST)))
+equivalence-placed: $(PLACE_NETLIST)
+	$(call equivalence_run,$(abspath $(PLACE_NETLIST)))
 
 early: $(PLACE_DEF)
 	signoff run signoff/payload_verifier.toml -j $(THREADS) --early $(PLACE_DEF) --out $(BUILD)/signoff/early
@@ -321,7 +321,7 @@ SIGNOFF_STEPS = \
     "slvt-share:tclsh scripts/slvt_share.tcl $(FINAL_DEF)" \
     "check-floorplan:$(MAKE) --no-print-directory check-floorplan" \
     "check-clocks:$(MAKE) --no-print-directory check-clocks" \
-    "eqcheck:$(MAKE) --no-print-directory eqcheck" \
+    "equivalence:$(MAKE) --no-print-directory equivalence" \
     "scan-sim:$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)" \
     "xcheck:$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)" \
     "eco-trial:$(MAKE) --no-print-directory eco-trial"

@@ -31,7 +31,7 @@ step place make place
 step cells make check-cells
 step slvt make slvt-share
 step floorplan make check-floorplan
-step equivalence make eqcheck-placed
+step equivalence make equivalence-placed
 step early make early
 
 [ -n "$failures" ] && echo "failed steps:${failures}"
