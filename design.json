@@ -53,7 +53,8 @@
     "top": "payload_verifier_tb",
     "files": ["model/pv_ref_pkg.sv", "tb/pv_tb_pkg.sv", "tb/payload_verifier_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/model_init_race.txt", "tests/cases/model_init_overwrite.txt",
+             "tests/cases/model_counter_overflow.txt"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=boundaries", "+test=long", "+test=ordering", "+test=corruption",

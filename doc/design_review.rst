@@ -62,7 +62,7 @@ run that covers it.
      - medium
      - Short segments make no state update, and their counter updates queue
        behind a throttle (plan section 6).
-     - ``framing``
+     - ``framing``, ``model_cases``
    * - DR-7 clear during traffic and the first segment after it
      - A sweep started with write-backs in flight kept some increments, and a
        connection at offset 0x90000000 was a duplicate for 2 GB after it.
@@ -161,7 +161,7 @@ fixes, all of which are in the current documents.
      - The first eligible segment initializes in S2, in acceptance order,
        through the write-back register and bypass. The base stays unconfirmed
        until a second stamp agrees (interface 6.4).
-     - ``ordering``, ``corruption``
+     - ``ordering``, ``corruption``, ``model_cases``
    * - RR-2 initialization never written
      - A busy bank left no free cycle for a queued initialization, against a
        32-cycle promise.

@@ -109,6 +109,13 @@ module payload_verifier_tb;
     longint     quiet_since      = 0;
     bit         quiet_reported   = 0;
 
+    // Stream stalls seen while a model case runs
+    bit         case_watch         = 0;
+    int         case_offered       = 0;
+    int         case_stalled       = 0;
+    int         case_stall_run     = 0;
+    int         case_longest_stall = 0;
+
     function automatic bit stream_busy();
         return send_queue.size() > 0 || sending != null;
     endfunction
@@ -226,6 +233,8 @@ module payload_verifier_tb;
     longint         previous_transfer             = 0;
     int             records_checked               = 0;
     int             counters_checked              = 0;
+    bit             keep_pairs                    = 0;
+    record_match    record_pairs[$];
 
     // Monitor view of the segment in progress
     logic [7:0]     beat_bytes[$];
@@ -295,6 +304,7 @@ module payload_verifier_tb;
             expected_record item = new();
             item.record          = outcome.records[i];
             item.last_beat_edge  = segment.edges[outcome.last_byte[i] / BEAT_BYTES];
+            item.segment_index   = segments.size() - 1;
             expected_queue.push_back(item);
         end
 
@@ -334,6 +344,13 @@ module payload_verifier_tb;
             actual = actual_queue.pop_front();
             text   = record_diff(item.record, actual.record);
             records_checked++;
+            if (keep_pairs) begin
+                record_match pair = new();
+                pair.segment_index = item.segment_index;
+                pair.expected      = item.record;
+                pair.actual        = actual.record;
+                record_pairs.push_back(pair);
+            end
             if (text != "")
                 fail(item.record.err_short || item.record.kind == CLASS_NONE ? "5.1/7.1" : "5.2/6.3/7.1",
                      $sformatf("record mismatch (expected/actual):%s\n    expected %s\n    actual   %s",
@@ -868,6 +885,17 @@ module payload_verifier_tb;
             scan_in = $urandom;
             #(period_ns * 0.8);
             stream_accepted = s_axis_tvalid && (s_axis_tready === 1'b1);
+            if (case_watch && s_axis_tvalid) begin
+                case_offered++;
+                if (s_axis_tready !== 1'b1) begin
+                    case_stalled++;
+                    case_stall_run++;
+                    if (case_stall_run > case_longest_stall)
+                        case_longest_stall = case_stall_run;
+                end else begin
+                    case_stall_run = 0;
+                end
+            end
             if (measure_rate && s_axis_tvalid)
                 offered_cycles++;
             if (expect_full_rate && s_axis_tvalid && s_axis_tready !== 1'b1 && !core_in_reset)
@@ -1105,6 +1133,9 @@ module payload_verifier_tb;
             fail("9.2", $sformatf("write of %04h in core reset: resp %0d, expected SLVERR", request.address, request.response));
         end else if (counter && phase == 2 && clear_phase(request) == 2 && request.response != RESP_OKAY) begin
             fail("9.1", $sformatf("write of %04h: resp %0d, expected OKAY", request.address, request.response));
+        end else if (counter && phase == 2 && clear_phase(request) == 1 && request.response != RESP_SLVERR) begin
+            fail("9.2", $sformatf("write of %04h during a clear: resp %0d, expected SLVERR", request.address,
+                                  request.response));
         end
     endfunction
 
@@ -2072,11 +2103,12 @@ module payload_verifier_tb;
     endtask
 
     // Counter read with a core or AXI reset at each offset
-    task automatic reset_in_read(bit core, int offset, int connection);
+    task automatic reset_in_read(bit core, int offset, int connection, int address_delay = 0);
         logic [31:0] data;
         logic [1:0]  response;
         axi_request  request = new();
-        request.address = ADDR_COUNT + 8 * connection + 4 * (offset % 2);
+        request.address       = ADDR_COUNT + 8 * connection + 4 * (offset % 2);
+        request.address_delay = address_delay;
         read_queue.push_back(request);
         if (core) begin
             cycles(offset);
@@ -2291,6 +2323,49 @@ module payload_verifier_tb;
             reset_in_read(0, offset, connection);
         end
 
+        // Core reset at every cycle of a core register write. The next write
+        // after the sweep must get its own response.
+        for (int offset = 0; offset < 16; offset++) begin
+            axi_request request = new();
+            request.write   = 1;
+            request.address = offset % 2 ? ADDR_RECORDS : ADDR_CONTROL;
+            request.strobe  = 4'hF;
+            write_queue.push_back(request);
+            cycles(offset);
+            core_reset(8);
+            while (!request.done)
+                @(posedge clk);
+            wait_sweep();
+            axi_write(ADDR_CONTROL, 32'h0, 4'h1, response);
+            if (response !== RESP_OKAY)
+                fail("3.2/9.2", $sformatf("write after a core reset that cut a write: resp %0d", response));
+            send(next_segment(stream_of(connection_list[offset % 2]), 2));
+            drain(70);
+        end
+
+        // AXI reset while a counter read waits in the core clock domain for
+        // a bank busy with updates. One-beat segments alternate between
+        // connections 0 and 4, and every update of bank 0 misses its
+        // write-back register. The reset follows the read by zero or one
+        // axil_clk cycle and AR is held back by zero to three, which moves
+        // the reset across the read's wait.
+        for (int round = 0; round < 8; round++) begin
+            fork
+                for (int i = 0; i < 40; i++) begin
+                    send(build_segment(stream_of(4 * (i % 2)), 0, '{}, 32));
+                    keep_fed(4);
+                end
+                begin
+                    cycles(30);
+                    reset_in_read(0, round / 4, 4 * (round % 2), round % 4);
+                end
+            join
+            drain();
+            for (int connection = 0; connection < 8; connection += 4)
+                for (int upper = 0; upper < 2; upper++)
+                    read_count_check(connection, upper, model.count_word(connection, upper));
+        end
+
         // Core reset at every beat of a segment
         for (int offset = 0; offset < 12; offset++) begin
             connection_stream stream = stream_of(connection_list[offset % 8]);
@@ -2430,6 +2505,14 @@ module payload_verifier_tb;
             send(next_segment(stream_of(connection_list[i]), 2));
         drain();
 
+        // Counter write while a clear runs
+        axi_write(ADDR_CONTROL, 32'h1, 4'h1, response);
+        axi_write(ADDR_COUNT + 8 * 22 + 4, 32'hFFFFFFFF, 4'hF, response);
+        if (response !== RESP_SLVERR)
+            fail("9.2", $sformatf("counter write during a clear: resp %0d, expected SLVERR", response));
+        cycles(400);
+        read_count_check(22, 1, 32'h0);
+
         // Clear while both write-back registers hold one connection, idle
         // and then with its segments queued behind the clear
         for (int round = 0; round < 2; round++) begin
@@ -2540,6 +2623,426 @@ module payload_verifier_tb;
         axi_read(ADDR_SEGMENTS, data, response);
     endtask
 
+    // ------------------------------------------------------------------------
+    // Model case replay
+    // ------------------------------------------------------------------------
+    // Case files of the protocol models, and whether s_axis_tready must stay
+    // high under their traffic (section 10)
+    string case_folder             = "tests/cases";
+    string model_case_files[3]     = '{"model_init_race.txt", "model_init_overwrite.txt",
+                                       "model_counter_overflow.txt"};
+    bit    model_case_full_rate[3] = '{1, 1, 0};
+
+    typedef string string_queue_t[$];
+
+    function automatic string_queue_t split_words(string line);
+        string_queue_t words;
+        string         word = "";
+        for (int i = 0; i < line.len(); i++) begin
+            if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+                if (word != "")
+                    words.push_back(word);
+                word = "";
+            end else begin
+                word = {word, line.substr(i, i)};
+            end
+        end
+        if (word != "")
+            words.push_back(word);
+        return words;
+    endfunction
+
+    // Decimal or 0x hexadecimal, with nothing else in the word
+    function automatic bit parse_number(string text, output logic [31:0] value);
+        bit hex    = text.len() > 2 && text.substr(0, 1) == "0x";
+        int start  = hex ? 2 : 0;
+        int digits = text.len() - start;
+        value = 0;
+        if (digits == 0 || digits > (hex ? 8 : 9))
+            return 0;
+        for (int i = start; i < text.len(); i++) begin
+            byte c = text[i];
+            if (c >= "0" && c <= "9")
+                value = hex ? {value[27:0], 4'(c - "0")} : value * 10 + 32'(c - "0");
+            else if (hex && c >= "a" && c <= "f")
+                value = {value[27:0], 4'(c - "a" + 10)};
+            else if (hex && c >= "A" && c <= "F")
+                value = {value[27:0], 4'(c - "A" + 10)};
+            else
+                return 0;
+        end
+        return 1;
+    endfunction
+
+    function automatic bit parse_class(string text, output logic [2:0] code);
+        case (text)
+            "in_order":  code = CLASS_IN_ORDER;
+            "gap":       code = CLASS_GAP;
+            "duplicate": code = CLASS_DUPLICATE;
+            "overlap":   code = CLASS_OVERLAP;
+            "first":     code = CLASS_FIRST;
+            "none":      code = CLASS_NONE;
+            default:     return 0;
+        endcase
+        return 1;
+    endfunction
+
+    // Returns why a line cannot be used, or an empty string
+    function automatic string parse_case_line(string_queue_t words, case_step step);
+        string       fields[string];
+        string       allowed[$];
+        string       required[$];
+        int          first_field = 1;
+        logic [31:0] value;
+
+        step.kind = words[0];
+        if (words[0] == "expect") begin
+            if (words.size() < 2 || (words[1] != "record" && words[1] != "counters"))
+                return "expect takes record or counters";
+            step.kind   = words[1];
+            first_field = 2;
+        end
+        for (int i = first_field; i < words.size(); i++) begin
+            int equals = -1;
+            for (int k = 0; k < words[i].len() && equals < 0; k++)
+                if (words[i][k] == "=")
+                    equals = k;
+            if (equals <= 0 || equals == words[i].len() - 1)
+                return {"not a key=value field: ", words[i]};
+            if (fields.exists(words[i].substr(0, equals - 1)))
+                return {"field given twice: ", words[i]};
+            fields[words[i].substr(0, equals - 1)] = words[i].substr(equals + 1, words[i].len() - 1);
+        end
+
+        case (step.kind)
+            "clear":    ;
+            "idle":     required = '{"cycles"};
+            "segment":  required = '{"conn", "seq", "bytes", "chunks", "chunk0", "name"};
+            "record":   required = '{"class"};
+            "counters": required = '{"conn", "gap", "duplicate", "corruption", "stamp"};
+            default:    return {"unknown command ", words[0]};
+        endcase
+        allowed = required;
+        if (step.kind == "segment")
+            allowed.push_back("offset");
+        if (step.kind == "record")
+            allowed = '{"class", "name", "conn", "after"};
+        foreach (fields[key]) begin
+            bit known = 0;
+            foreach (allowed[i])
+                known |= allowed[i] == key;
+            if (!known)
+                return {"unknown field ", key};
+        end
+        foreach (required[i])
+            if (!fields.exists(required[i]))
+                return {"missing field ", required[i]};
+
+        case (step.kind)
+            "idle": begin
+                if (!parse_number(fields["cycles"], value) || value > 100000)
+                    return "bad cycle count";
+                step.cycles = value;
+            end
+            "segment": begin
+                case_segment segment = new();
+                segment.name = fields["name"];
+                segment.line = step.line;
+                if (!parse_number(fields["conn"], value) || value >= CONNECTIONS)
+                    return "bad connection";
+                segment.connection = value;
+                if (!parse_number(fields["seq"], segment.sequence_number))
+                    return "bad sequence number";
+                if (fields.exists("offset") && !parse_number(fields["offset"], segment.offset))
+                    return "bad offset";
+                if (!parse_number(fields["bytes"], value) || value < 1 || value > SEGMENT_MAX)
+                    return "bad length";
+                segment.length = value;
+                segment.chunk0 = fields["chunk0"];
+                if (fields["chunks"] == "none") begin
+                    if (segment.chunk0 != "short" || segment.length >= CHUNK_MIN)
+                        return "chunks=none needs chunk0=short and fewer than 64 bytes";
+                end else begin
+                    string_queue_t parts;
+                    logic [31:0]   count, length;
+                    int            times_at = -1;
+                    for (int k = 0; k < fields["chunks"].len() && times_at < 0; k++)
+                        if (fields["chunks"][k] == "x")
+                            times_at = k;
+                    if (times_at <= 0 ||
+                        !parse_number(fields["chunks"].substr(0, times_at - 1), count) ||
+                        !parse_number(fields["chunks"].substr(times_at + 1, fields["chunks"].len() - 1), length))
+                        return "chunks is not none or COUNTxLENGTH";
+                    if (length < CHUNK_MIN || length > CHUNK_MAX || count * length != segment.length)
+                        return "chunks do not fill the segment";
+                    if (segment.chunk0 != "good")
+                        return "chunk0 of framed chunks must be good";
+                    segment.chunk_count  = count;
+                    segment.chunk_length = length;
+                end
+                step.segment = segment;
+            end
+            "record": begin
+                if (fields.exists("name") == fields.exists("after"))
+                    return "record takes name or after";
+                step.name  = fields.exists("name") ? fields["name"] : "";
+                step.after = fields.exists("after") ? fields["after"] : "";
+                if (fields.exists("conn")) begin
+                    if (!parse_number(fields["conn"], value) || value >= CONNECTIONS)
+                        return "bad connection";
+                    step.connection = value;
+                end
+                if (!parse_class(fields["class"], step.record_kind))
+                    return {"unknown class ", fields["class"]};
+            end
+            "counters": begin
+                string names[4] = '{"gap", "duplicate", "corruption", "stamp"};
+                if (!parse_number(fields["conn"], value) || value >= CONNECTIONS)
+                    return "bad connection";
+                step.connection = value;
+                foreach (names[i]) begin
+                    if (!parse_number(fields[names[i]], value) || value > 16'hFFFF)
+                        return {"bad count ", names[i]};
+                    step.counts[i] = value;
+                end
+            end
+            default: ;
+        endcase
+        return "";
+    endfunction
+
+    // A file is parsed whole before any traffic, and a broken file runs nothing
+    function automatic bit read_case(string path, ref case_step steps[$]);
+        int    file = $fopen(path, "r");
+        string line;
+        int    line_number = 0;
+        bit    good = 1;
+        if (file == 0) begin
+            fail("model case", $sformatf("%s cannot be opened", path));
+            return 0;
+        end
+        while ($fgets(line, file) > 0) begin
+            string_queue_t words = split_words(line);
+            case_step      step  = new();
+            string         problem;
+            line_number++;
+            if (words.size() == 0 || words[0][0] == "#")
+                continue;
+            step.line = line_number;
+            problem   = parse_case_line(words, step);
+            if (problem != "") begin
+                fail("model case", $sformatf("%s:%0d: %s", path, line_number, problem));
+                good = 0;
+            end else begin
+                steps.push_back(step);
+            end
+        end
+        $fclose(file);
+        if (good && steps.size() == 0) begin
+            fail("model case", $sformatf("%s holds no case", path));
+            good = 0;
+        end
+        foreach (steps[i]) begin
+            if (steps[i].kind != "record")
+                continue;
+            if (case_segment_index(steps, steps[i].name != "" ? steps[i].name : steps[i].after) < 0) begin
+                fail("model case", $sformatf("%s:%0d: no segment named %s", path, steps[i].line,
+                                             steps[i].name != "" ? steps[i].name : steps[i].after));
+                good = 0;
+            end
+        end
+        return good;
+    endfunction
+
+    // Index of a named segment among the segment lines, or -1
+    function automatic int case_segment_index(case_step steps[$], string name);
+        int index = 0;
+        foreach (steps[i]) begin
+            if (steps[i].kind != "segment")
+                continue;
+            if (steps[i].segment.name == name)
+                return index;
+            index++;
+        end
+        return -1;
+    endfunction
+
+    function automatic stream_item case_item(case_segment segment);
+        stream_item item = new();
+        item.data            = new[segment.length];
+        item.connection      = segment.connection;
+        item.sequence_number = segment.sequence_number;
+        for (int i = 0; i < segment.length; i++)
+            item.data[i] = $urandom;
+        for (int c = 0; c < segment.chunk_count; c++) begin
+            int at = c * segment.chunk_length;
+            build_chunk(item.data, at, segment.chunk_length, segment.connection, segment.offset + at,
+                        segment.sequence_number + at);
+        end
+        item.gaps = new[item.beats()];
+        return item;
+    endfunction
+
+    // Stream idle, records of every accepted segment delivered
+    task automatic settle_records();
+        longint start = cycle;
+        wait_stream();
+        while ((partial_beats > 0 || pending.size() > 0 || expected_queue.size() > 0) && cycle - start < 4000) begin
+            if (partial_beats == 0)
+                predict_all();
+            @(posedge clk);
+        end
+        if (expected_queue.size() > 0)
+            fail("7.2", $sformatf("%0d records of a model case not delivered", expected_queue.size()));
+    endtask
+
+    function automatic void check_case_records(string name, case_step step, case_segment selected[$]);
+        foreach (selected[i]) begin
+            case_segment segment = selected[i];
+            int          found   = 0;
+            foreach (record_pairs[m]) begin
+                if (record_pairs[m].segment_index != segment.segment_index)
+                    continue;
+                found++;
+                if (record_pairs[m].expected.kind != step.record_kind)
+                    fail("model case", $sformatf("%s:%0d: model gives segment %s class %0d, the case expects %0d",
+                                                 name, step.line, segment.name, record_pairs[m].expected.kind,
+                                                 step.record_kind));
+                if (record_pairs[m].actual.kind != step.record_kind)
+                    fail("6.3", $sformatf("%s:%0d: segment %s record %s, expected class %0d", name, step.line,
+                                          segment.name, record_text(record_pairs[m].actual), step.record_kind));
+            end
+            if (found == 0)
+                fail("model case", $sformatf("%s:%0d: no record of segment %s", name, step.line, segment.name));
+        end
+        if (selected.size() == 0)
+            fail("model case", $sformatf("%s:%0d: no segment selected", name, step.line));
+    endfunction
+
+    task automatic check_case_counters(string name, case_step step);
+        logic [31:0] expected_word[2];
+        expected_word[0] = {16'(step.counts[COUNT_DUPLICATE]), 16'(step.counts[COUNT_GAP])};
+        expected_word[1] = {16'(step.counts[COUNT_STAMP]), 16'(step.counts[COUNT_CORRUPTION])};
+        for (int upper = 0; upper < 2; upper++) begin
+            logic [31:0] data;
+            logic [1:0]  response;
+            if (model.count_word(step.connection, upper) != expected_word[upper])
+                fail("model case", $sformatf("%s:%0d: model gives COUNT%0d(%0d) %08h, the case expects %08h", name,
+                                             step.line, upper, step.connection,
+                                             model.count_word(step.connection, upper), expected_word[upper]));
+            axi_read(ADDR_COUNT + 8 * step.connection + 4 * upper, data, response);
+            if (response !== RESP_OKAY || data !== expected_word[upper])
+                fail("8", $sformatf("%s:%0d: COUNT%0d(%0d) reads %08h resp %0d, expected %08h", name, step.line,
+                                    upper, step.connection, data, response, expected_word[upper]));
+        end
+    endtask
+
+    task automatic replay_case(string file_name, bit full_rate);
+        string       path = {case_folder, "/", file_name};
+        case_step    steps[$];
+        case_segment sent[$];
+        int          base;
+        int          idle = 0;
+        logic [1:0]  response;
+
+        if (!read_case(path, steps))
+            return;
+        drain();
+        base               = segments.size();
+        keep_pairs         = 1;
+        case_offered       = 0;
+        case_stalled       = 0;
+        case_stall_run     = 0;
+        case_longest_stall = 0;
+        record_pairs.delete();
+
+        foreach (steps[i]) begin
+            case_step step = steps[i];
+            case (step.kind)
+                "clear": begin
+                    logic [31:0] data;
+                    longint      start;
+                    wait_stream();
+                    cycles(idle);
+                    idle = 0;
+                    axi_write(ADDR_CONTROL, 32'h1, 4'h1, response);
+                    if (response !== RESP_OKAY)
+                        fail("9.2", $sformatf("%s:%0d: CLEAR write resp %0d", file_name, step.line, response));
+                    start = cycle;
+                    do
+                        axi_read(ADDR_CONTROL, data, response);
+                    while (data[0] && cycle - start < 4000);
+                    if (data[0])
+                        fail("11", $sformatf("%s:%0d: CONTROL.CLEAR still 1 after 4000 cycles", file_name, step.line));
+                end
+                "idle": idle += step.cycles;
+                "segment": begin
+                    stream_item item = case_item(step.segment);
+                    item.gaps[0] = idle;
+                    idle = 0;
+                    step.segment.segment_index = base + sent.size();
+                    sent.push_back(step.segment);
+                    case_watch       = 1;
+                    expect_full_rate = full_rate;
+                    send(item);
+                end
+                "record", "counters": begin
+                    case_segment selected[$];
+                    wait_stream();
+                    case_watch       = 0;
+                    expect_full_rate = 0;
+                    cycles((step.kind == "counters" && idle < 64) ? 64 : idle);
+                    idle = 0;
+                    settle_records();
+                    if (step.kind == "counters") begin
+                        check_case_counters(file_name, step);
+                    end else begin
+                        int from = case_segment_index(steps, step.name != "" ? step.name : step.after);
+                        foreach (sent[k])
+                            if ((step.name != "" ? k == from : k > from) &&
+                                (step.connection < 0 || sent[k].connection == step.connection))
+                                selected.push_back(sent[k]);
+                        check_case_records(file_name, step, selected);
+                    end
+                end
+            endcase
+        end
+        wait_stream();
+        case_watch       = 0;
+        expect_full_rate = 0;
+        settle_records();
+
+        // Each segment accepted as sent, with all its records
+        foreach (sent[k]) begin
+            segment_log entry = sent[k].segment_index < segments.size() ? segments[sent[k].segment_index] : null;
+            int         found = 0;
+            foreach (record_pairs[m])
+                found += record_pairs[m].segment_index == sent[k].segment_index;
+            if (entry == null || entry.connection != sent[k].connection || entry.discarded || !entry.complete)
+                fail("model case", $sformatf("%s:%0d: segment %s not accepted as sent", file_name, sent[k].line,
+                                             sent[k].name));
+            else if (entry.records == 0 || found != entry.records)
+                fail("7.2", $sformatf("%s:%0d: segment %s gave %0d of %0d records", file_name, sent[k].line,
+                                      sent[k].name, found, entry.records));
+        end
+        $display("BENCH case %s: %0d segments, s_axis_tready low in %0d of %0d offered cycles, longest %0d",
+                 file_name, sent.size(), case_stalled, case_offered, case_longest_stall);
+
+        // A throttled case may hold the stream only while the counter queue
+        // drains (Design plan, section 6). The first 14 one-beat segments
+        // fill the queue and the pipeline, and each later one waits for a
+        // missed update, which frees an entry every three cycles. 16 cycles
+        // are allowed for the beats that pass the stop.
+        if (!full_rate) begin
+            int allowed = (sent.size() > 14 ? 14 + 3 * (sent.size() - 14) : sent.size()) + 16;
+            if (case_longest_stall > 16 || case_offered > allowed)
+                fail("10", $sformatf("%s: %0d segments took %0d offered cycles (at most %0d), longest stall %0d",
+                                     file_name, sent.size(), case_offered, allowed, case_longest_stall));
+        end
+        keep_pairs = 0;
+        record_pairs.delete();
+    endtask
+
     // Stream-order and pipeline corner cases
     task automatic test_model_cases();
         connection_stream a = stream_of(32);
@@ -2618,6 +3121,10 @@ module payload_verifier_tb;
             send(next_segment(fresh, 2));
             drain();
         end
+
+        // Cases of the protocol models, each after a clear
+        foreach (model_case_files[i])
+            replay_case(model_case_files[i], model_case_full_rate[i]);
     endtask
 
     // ------------------------------------------------------------------------
@@ -2667,6 +3174,7 @@ module payload_verifier_tb;
     initial begin
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("case_folder=%s", case_folder));
         verbose = $test$plusargs("verbose");
         void'($urandom(seed));
         max_cycles = 400000;

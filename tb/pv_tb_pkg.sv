@@ -40,6 +40,14 @@ package pv_tb_pkg;
     class expected_record;
         record_t record          = '0;
         longint  last_beat_edge  = 0;
+        int      segment_index   = -1;
+    endclass
+
+    // Expected and delivered record of one segment, kept for case checks
+    class record_match;
+        int      segment_index = -1;
+        record_t expected      = '0;
+        record_t actual        = '0;
     endclass
 
     class pending_segment;
@@ -95,6 +103,33 @@ package pv_tb_pkg;
         longint end_edge      = -1;
         bit     optional      = 0;
         longint dropped_edge  = -1;
+    endclass
+
+    // Segment line of a model case file
+    class case_segment;
+        string       name            = "";
+        int          line            = 0;
+        logic [9:0]  connection      = 0;
+        logic [31:0] sequence_number = 0;
+        logic [31:0] offset          = 0;
+        int          length          = 0;
+        int          chunk_count     = 0;
+        int          chunk_length    = 0;
+        string       chunk0          = "";
+        int          segment_index   = -1;
+    endclass
+
+    // One parsed line of a model case file
+    class case_step;
+        string       kind        = "";
+        int          line        = 0;
+        int          cycles      = 0;
+        case_segment segment     = null;
+        string       name        = "";
+        string       after       = "";
+        int          connection  = -1;
+        logic [2:0]  record_kind = 0;
+        int          counts[4]   = '{default: 0};
     endclass
 
     class axi_request;
