@@ -214,6 +214,41 @@ transfer between the clocks (one ``axil_clk`` cycle, two ``clk`` cycles), plus
 one cycle of margin: 6 ``clk`` cycles, rounded up to 8, for ``rst_n``, and 5
 ``axil_clk`` cycles for ``axil_rst_n``.
 
+8.3 Clock trees
+---------------
+
+Both trees are built from LVT buffers of the approved list (``BUFx4`` to
+``BUFx16f``, ``BUFx16f`` at the root) with a skew bound of 20 ps and a slew
+aim of 60 ps, and are priced on M5, where they are routed. ``clk`` enters at
+the south edge and ``axil_clk`` at the north edge, by the AXI4-Lite block
+that holds all of its 84 registers. The tree step is set up as follows.
+
+* Each clock gate is moved to the centroid of the registers that it clocks
+  before the tree is built, so that its branch is short and its enable
+  carries the distance.
+* The tree builder places the root buffer at the clock pin and the first
+  branch near the centroid of the clock's first-level sinks (the clock gates
+  and the ungated registers). In run 06 the ``clk`` root stood about 20 um
+  from the pin and the first branch about 7 um from that centroid. A root
+  and trunk placed there by script were rebuffered and moved by the builder
+  with no gain, so the builder's placement is kept.
+* The SRAM clock pins are taken off the clock before the tree, which would
+  otherwise give them a tree of their own that reaches them well ahead of the
+  registers. Each pin then gets a copy of the nearest leaf buffer of the
+  register tree, placed at the pin, and the copy is raised one level towards
+  the root where that brings its arrival at SS nearer the register mean.
+
+The layout's own clock report bounds the mean insertion of each clock at
+SS to 350 ps, the spread of register arrivals to 60 ps, and the offset of
+each SRAM clock pin from the register mean to 40 ps. Each SRAM input already
+needs about 58 ps of hold, and 40 ps more is about what the five buffers
+that the pin channels leave room for can add.
+
+The ``axil_clk`` tree is about 90 ps shorter than the ``clk`` tree at SS.
+Transfers between the clocks are timed with both trees as built, so this
+difference is met by hold repair on the paths from ``axil_clk`` into
+``clk`` and appears as setup margin on them.
+
 9 Modes and scan
 ================
 

@@ -22,8 +22,10 @@ Run  Stage reached        WNS        TNS    Hold WNS   Overflow  DRC    Area    
 03   detailed route       +50.3 ps   0      -6.2 ps    0         1      14,981 um2  50%
 04   GDS, whole sign-off  +51.4 ps   0      +7.9 ps    0         0      14,907 um2  50%
 05   GDS, whole sign-off  +44.8 ps   0      +2.2 ps    0         0      --          50%
+06   GDS, whole sign-off  +35.5 ps   0      +4.6 ps    0         0      14,741 um2  50%
 ===  ===================  =========  =====  =========  ========  =====  ==========  ===========
 
 Run 01 is the flow through placement with ideal clocks, before any hold
 repair. Run 02 gives the figures after the repair that follows the tree.
-Run 03's hold miss is in the shift mode, on a reset input.
+Run 03's hold miss is in the shift mode, on a reset input. Run 06 is the
+first ``make signoff`` in a fresh clone, and the first SIGNOFF PASS.

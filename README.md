@@ -7,61 +7,67 @@ traffic generator wrote (stamp, CRC-32C and PRBS-31 pattern), tracks the
 stream position of 1,024 connections, keeps four error counters per
 connection and sends one 128-bit verdict record per chunk. It is a flat ASAP7
 block closed at 1.0 GHz (SS, 0.63 V, 100 C) on the yield-approved cell list,
-with about 36,500 instances and ten SRAM macros.
+with about 35,900 placed cells and ten SRAM macros.
 
 <img src="doc/layout.png" alt="Routed layout" width="300">
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run of the routed layout
-passes every check but the ones listed under "Open" below. The RTL is frozen
-at commit `e358180` (see `doc/plan.rst`, section 13).
+The block is **signed off at the layout of commit `7755c77`**: `make signoff`
+in a fresh clone rebuilt every stage from synthesis and ended with SIGNOFF
+PASS, and every one of the project's own checks passed (run 06,
+`runs/06_clock_macros_eco.rst`). Later commits changed the testbench, the
+ECO stage's repair branch, which this layout does not enter, and documents.
+The RTL is frozen at commit `e358180` (see `doc/plan.rst`, section 13).
 
 The following table gives the targets of the requirements against the
-measured results. Layout figures come from the whole sign-off run
-`of run 05 (`runs/05_grid_and_final.rst`) on the layout of commit `a85ac68``; bench figures from the same run's bench.
+measured results. Layout figures come from run 06. Bench, mutant and
+coverage figures come from the sign-off function checks of `make ci` in a
+fresh clone of commit `737914d`, the current testbench.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS | 1.0 GHz | sign-off `sdc`, `corners` |
-| Setup, SS with 5% OCV, both modes | >= 0 | +44.8 ps (func, SS); shift +4.54 ns | sign-off `slack` |
-| Hold, SS and FF, both modes | >= 0 | +2.2 ps (FF); +17.3 ps at SS | sign-off `slack` |
+| Setup, SS with 5% OCV, both modes | >= 0 | +35.5 ps (func); +4.49 ns (shift) | sign-off `slack` |
+| Hold, SS and FF, both modes | >= 0 | +4.6 ps (FF); +19.8 ps (SS) | sign-off `slack` |
 | Instances outside the approved list | 0 | 0 | `scripts/check_cells.tcl` on the final DEF |
-| SLVT share of instances | <= 25% | 4.2% | `scripts/slvt_share.tcl` |
+| SLVT share of instances | <= 25% | 4.1% | `scripts/slvt_share.tcl` on the final DEF |
 | Throughput | 256 Gb/s | 256 Gb/s | bench `FIGURE throughput_gbps` |
-| Back-to-back segments of one connection | no stall | no stall | bench runs `ordering`, `workload` |
+| Back-to-back segments of one connection | no stall | no stall | bench runs `ordering`, `workload`, `model_cases` |
 | Verdict latency, uncontended | <= 16 cycles | 9 cycles | bench `FIGURE verdict_latency_cycles` |
-| Static IR drop per rail | <= 2% | 1.46% VDD, 1.68% VSS (estimate) | sign-off `ir` |
+| Static IR drop per rail | <= 2% | 1.46% VDD, 1.68% VSS (estimate, typical-only SRAM models) | sign-off `ir` |
 | DRC, LVS, routing | clean | clean | sign-off `drc`, `lvs`, `routing` |
 | Synthesized cells | <= 1.5 x 92,000 | 29,830 | sign-off `size` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Coverage, lines and branches | 90% | 99.1%, 97.9% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.78%, 99.10% | sign-off `coverage` |
+| Clock skew, SRAM clock offset (own bounds 60 ps, 40 ps) | | 27.7 ps, 9.1 ps at SS | `scripts/clock_report.tcl` |
 
-1.46% VDD, 1.68% VSS (estimate)_NOTE
+`signoff/pending` is empty. The ECO stage's repair branch was run by
+`make eco-trial` on a copy of the run 06 layout with a 36.9 ps setup miss
+and a 5.1 ps hold miss planted, and sign-off timed the repaired copy at
++3.6 ps setup and +4.5 ps hold.
 
 ## Open
 
-- The layout's own clock report puts the `clk` SRAM clock pins 43.6 ps from
-  the register mean at SS, over the flow's own bound of 40 ps
-  (`signoff/pending`). Sign-off's `clocks` check passes.
-- Three mutants survive the bench although each got a new test:
-  `axil_slave.sv:142` (a write while the core is busy), `crc32c_engine.sv:312`
-  (a CRC stage valid stuck at 1) and `counter_bank.sv:298` (a read flag stuck
-  at 0). The mutant check passes with 28 of 30 and 19 of 20.
-- Seven branches are not covered (`axil_slave.sv` 135, 142, 279 and
-  `core_registers.sv` 136, 174, 178, 209), among them a read dropped by an AXI
-  reset and a write during a clear. Coverage passes at 99.1% and 97.9%.
-- The bench's `model_cases` run holds directed cases of its own; the three
-  cases that the Murphi models wrote into `tests/cases/model_*.txt` are not
-  replayed by it yet.
-- The clock tree builder places the root and trunk itself; the hook sets the
-  wire model, skew bound, approved buffers and the SRAM clock pins, and pulls
-  clock gates to their registers, but no trunk is placed by script. The
-  `axil_clk` tree is about 90 ps earlier than `clk`, which hold repair absorbs.
-- The ECO stage found nothing to fix, so its repair branch has not run on a
-  real violation.
-- A whole `make signoff` from a fresh clone was not run; run 05 rebuilt every
-  stage from synthesis in a fresh build folder from the committed sources.
+- Two mutants survive: `crc32c_engine.sv:312` (a CRC stage valid stuck at 1)
+  and `counter_bank.sv:298` (the read flag that delays a clear's sweep, stuck
+  at 0). Both are argued equivalent at the ports. The first could only differ
+  if two CRC requests of one context came one cycle apart, and contexts
+  alternate at every chunk start. The second only lets `s_axis_tready` and
+  CONTROL.CLEAR return up to two cycles earlier after a clear, for which the
+  specification sets no cycle. Neither argument is a proof.
+- Three branches stay uncovered, and each was read: `axil_slave.sv` 135 and
+  279 (the core acknowledges before the slave can issue again) and
+  `core_registers.sv` 136 (ID and unmapped addresses are answered by the AXI
+  slave and never reach the core). No coverage exclusion is configured.
+- The bench replays the three Murphi cases by fixed file names, so a new case
+  file must be added to the bench by hand.
+- The clock tree builder places the roots and trunks. A root and trunk placed
+  by script were tried and dropped (`doc/plan.rst`, section 8.3). The
+  `axil_clk` tree is about 90 ps shorter than the `clk` tree, which hold
+  repair on the crossings absorbs.
+- `runs/signoff.csv` still holds run 05's figures. Run 06 stayed within its
+  2% band, so it was not renewed.
 
 ## Building
 
@@ -75,7 +81,8 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement with its own checks, equivalence of the placed netlist, and the early sign-off; ends with `ci: N passed, N failed` |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make final` | clock trees, routing, ECO stage, GDS |
-| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks (approved cells, SLVT share, floorplan, clock skew and insertion, equivalence, scan shift simulation, four-state reset check) |
+| `make eco-trial` | the ECO stage on a copy of the routed layout with planted setup and hold misses, timed by sign-off |
+| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks (approved cells, SLVT share, floorplan, clock skew and insertion, equivalence, scan shift simulation, four-state reset check, ECO trial) |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC under `build/views` |
 | `make bench` | the testbench runs on the RTL |
 | `make model` | the Murphi models (needs the `rumur` package; not in CI) |
