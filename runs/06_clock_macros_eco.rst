@@ -96,5 +96,6 @@ left the leaf parent nets lighter and moved register arrivals by a few
 picoseconds, and the loss of 9 ps on this path was not traced further. The IR drop and
 power figures rest on the typical-only SRAM models and are estimates. The
 mutant and coverage figures of this run come from the bench before the
-testbench commit that followed it. The ``record`` band held, so
-``runs/signoff.csv`` was not renewed.
+testbench commit that followed it. The ``record`` band held. The
+layout figures of ``runs/signoff.csv`` were then renewed from this layout
+with ``--only placement,routing,power,slack --record``.

@@ -1,16 +1,16 @@
 name,figure,value
 payload_verifier,bench_throughput_gbps,256
 payload_verifier,bench_verdict_latency_cycles,9
-payload_verifier,cell_area_um2,5816.76
+payload_verifier,cell_area_um2,5752.25
 payload_verifier,core_area_um2,29879.9
 payload_verifier,die_area_um2,31422.8
 payload_verifier,excepted_endpoints,8
 payload_verifier,exceptions,5
-payload_verifier,hold_slack_ns,0.002217
+payload_verifier,hold_slack_ns,0.004632
 payload_verifier,max_delays_ns,3
 payload_verifier,period_ns,1
-payload_verifier,power_mw,59.9962
-payload_verifier,setup_slack_ns,0.044788
+payload_verifier,power_mw,60.1185
+payload_verifier,setup_slack_ns,0.035504
 payload_verifier,synth_cells,29830
 payload_verifier,timed_endpoints,30098
-payload_verifier,wire_length_um,298735
+payload_verifier,wire_length_um,298435

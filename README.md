@@ -51,11 +51,12 @@ and a 5.1 ps hold miss planted, and sign-off timed the repaired copy at
 
 - Two mutants survive: `crc32c_engine.sv:312` (a CRC stage valid stuck at 1)
   and `counter_bank.sv:298` (the read flag that delays a clear's sweep, stuck
-  at 0). Both are argued equivalent at the ports. The first could only differ
-  if two CRC requests of one context came one cycle apart, and contexts
-  alternate at every chunk start. The second only lets `s_axis_tready` and
-  CONTROL.CLEAR return up to two cycles earlier after a clear, for which the
-  specification sets no cycle. Neither argument is a proof.
+  at 0). The first is argued equivalent at the ports: it could only differ if
+  two CRC requests of one context came one cycle apart, and contexts
+  alternate at every chunk start. The second lets `s_axis_tready` and
+  CONTROL.CLEAR return up to two cycles earlier after a clear, and the
+  specification sets no cycle for either, so no test of the specification
+  can tell it apart. Both rest on reasoning and probes, not a proof.
 - Three branches stay uncovered, and each was read: `axil_slave.sv` 135 and
   279 (the core acknowledges before the slave can issue again) and
   `core_registers.sv` 136 (ID and unmapped addresses are answered by the AXI
@@ -66,8 +67,6 @@ and a 5.1 ps hold miss planted, and sign-off timed the repaired copy at
   by script were tried and dropped (`doc/plan.rst`, section 8.3). The
   `axil_clk` tree is about 90 ps shorter than the `clk` tree, which hold
   repair on the crossings absorbs.
-- `runs/signoff.csv` still holds run 05's figures. Run 06 stayed within its
-  2% band, so it was not renewed.
 
 ## Building
 
