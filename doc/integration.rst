@@ -38,6 +38,19 @@ within 50 ps either way, at every corner and in both modes. The block's
 constraints carry that 50 ps as extra uncertainty between the clocks, so the
 chip's clock tree is free to use it.
 
+The block's own trees add the insertion delays in the following table, the
+mean arrival at the registers from the clock pin in sign-off's extraction of
+the run 06 layout. The two trees differ by about 90 ps inside the block, and
+its timing already allows for that, so the chip balances the two pins to
+each other and not to the registers.
+
+============  ==========  ==========  ==========
+Clock         SS          TT          FF
+============  ==========  ==========  ==========
+``clk``       258 ps      194 ps      159 ps
+``axil_clk``  165 ps      122 ps      98 ps
+============  ==========  ==========  ==========
+
 4 Port timing
 =============
 
@@ -45,14 +58,14 @@ The block was closed with the external delays in the following table, counted
 from the mean clock arrival at the block's port registers. Every input is
 assumed to be driven by ``BUFx4_ASAP7_75t_R`` and every output to see 5 fF.
 
-==============  =========  ==========  ============================================
-Ports           Clock      Delay       Note
-==============  =========  ==========  ============================================
-``s_axis_*``    ``clk``    650 ps      in and out; no pipeline flop allowed outside
-``evt_*``       ``clk``    450 ps      in and out
-``s_axil_*``    ``axil_clk`` 800 ps    in and out
-scan ports      shift      5.0 ns      in and out, both clocks at 10 ns
-==============  =========  ==========  ============================================
+==============  ============  ==========  ============================================
+Ports           Clock         Delay       Note
+==============  ============  ==========  ============================================
+``s_axis_*``    ``clk``       650 ps      in and out; no pipeline flop allowed outside
+``evt_*``       ``clk``       450 ps      in and out
+``s_axil_*``    ``axil_clk``  800 ps      in and out
+scan ports      shift         5.0 ns      in and out, both clocks at 10 ns
+==============  ============  ==========  ============================================
 
 ``evt_ready`` drives the output buffer's enables directly and must meet its
 450 ps budget. ``scan_en`` is static in functional mode and must be low there.

@@ -22,31 +22,31 @@ to verify the block from it. The implementation plan is in the Design plan.
 The ports are listed in the following table. Every input is sampled and every
 output is launched on the rising edge of the clock given.
 
-======================  =====  ==========  ===========================================
-Port                    Dir    Clock       Description
-======================  =====  ==========  ===========================================
-``clk``                 in                 core clock, 1.0 GHz
-``rst_n``               in     async       core reset, active low
-``axil_clk``            in                 register clock, 500 MHz, divided from ``clk``
-``axil_rst_n``          in     async       register reset, active low
-``s_axis_tdata[255:0]`` in     ``clk``     payload data, lane i in bits 8i+7:8i
-``s_axis_tkeep[31:0]``  in     ``clk``     byte enables, read on the last beat only
-``s_axis_tlast``        in     ``clk``     last beat of a segment
-``s_axis_tuser[41:0]``  in     ``clk``     connection index (41:32), sequence number (31:0)
-``s_axis_tvalid``       in     ``clk``     beat valid
-``s_axis_tready``       out    ``clk``     beat accepted when high with ``tvalid``
-``evt_data[127:0]``     out    ``clk``     verdict record (section 7)
-``evt_valid``           out    ``clk``     record valid
-``evt_ready``           in     ``clk``     capture block ready
-``s_axil_aw*``          in     ``axil_clk`` ``awaddr[15:0]``, ``awvalid``; ``awready`` out
-``s_axil_w*``           in     ``axil_clk`` ``wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``; ``wready`` out
-``s_axil_b*``           out    ``axil_clk`` ``bresp[1:0]``, ``bvalid``; ``bready`` in
-``s_axil_ar*``          in     ``axil_clk`` ``araddr[15:0]``, ``arvalid``; ``arready`` out
-``s_axil_r*``           out    ``axil_clk`` ``rdata[31:0]``, ``rresp[1:0]``, ``rvalid``; ``rready`` in
-``scan_en``             in     static      scan shift enable, low in functional mode
-``scan_in[15:0]``       in     ``clk``     scan chain inputs
-``scan_out[15:0]``      out    ``clk``     scan chain outputs
-======================  =====  ==========  ===========================================
+========================  =====  =============  ===========================================
+Port                      Dir    Clock          Description
+========================  =====  =============  ===========================================
+``clk``                   in                    core clock, 1.0 GHz
+``rst_n``                 in     async          core reset, active low
+``axil_clk``              in                    register clock, 500 MHz, divided from ``clk``
+``axil_rst_n``            in     async          register reset, active low
+``s_axis_tdata[255:0]``   in     ``clk``        payload data, lane i in bits 8i+7:8i
+``s_axis_tkeep[31:0]``    in     ``clk``        byte enables, read on the last beat only
+``s_axis_tlast``          in     ``clk``        last beat of a segment
+``s_axis_tuser[41:0]``    in     ``clk``        connection index (41:32), sequence number (31:0)
+``s_axis_tvalid``         in     ``clk``        beat valid
+``s_axis_tready``         out    ``clk``        beat accepted when high with ``tvalid``
+``evt_data[127:0]``       out    ``clk``        verdict record (section 7)
+``evt_valid``             out    ``clk``        record valid
+``evt_ready``             in     ``clk``        capture block ready
+``s_axil_aw*``            in     ``axil_clk``   ``awaddr[15:0]``, ``awvalid``; ``awready`` out
+``s_axil_w*``             in     ``axil_clk``   ``wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``; ``wready`` out
+``s_axil_b*``             out    ``axil_clk``   ``bresp[1:0]``, ``bvalid``; ``bready`` in
+``s_axil_ar*``            in     ``axil_clk``   ``araddr[15:0]``, ``arvalid``; ``arready`` out
+``s_axil_r*``             out    ``axil_clk``   ``rdata[31:0]``, ``rresp[1:0]``, ``rvalid``; ``rready`` in
+``scan_en``               in     static         scan shift enable, low in functional mode
+``scan_in[15:0]``         in     ``clk``        scan chain inputs
+``scan_out[15:0]``        out    ``clk``        scan chain outputs
+========================  =====  =============  ===========================================
 
 Both stream interfaces follow the AXI4-Stream valid and ready rules. A beat
 (or record) is transferred at a rising edge where valid and ready are both
@@ -135,15 +135,15 @@ byte 0, and each following chunk starts where the previous one ends. Segment
 byte q of a chunk is called its position. Each chunk opens with a 16-byte
 stamp of four little-endian 32-bit words, as the following table shows.
 
-=======  =========================================================================
-Bytes    Field
-=======  =========================================================================
-0 to 3   magic ``0xA5C`` in bits 31:20, chunk length in bytes in bits 19:10,
-         connection ID in bits 9:0
-4 to 7   stream offset of the chunk's first byte
-8 to 11  sequence number of the chunk's first byte
-12 to 15 CRC-32C of the chunk
-=======  =========================================================================
+=========  =========================================================================
+Bytes      Field
+=========  =========================================================================
+0 to 3     magic ``0xA5C`` in bits 31:20, chunk length in bytes in bits 19:10,
+           connection ID in bits 9:0
+4 to 7     stream offset of the chunk's first byte
+8 to 11    sequence number of the chunk's first byte
+12 to 15   CRC-32C of the chunk
+=========  =========================================================================
 
 The CRC is CRC-32C (Castagnoli, reflected polynomial ``0x82F63B78``, initial
 value and final exclusive-OR ``0xFFFFFFFF``, each byte taken least significant

@@ -21,23 +21,23 @@ datapath groups the six units that handle payload bytes, so that the boundary
 between the payload path and the state and record logic is one port list.
 Cell counts are the first synthesis figures (section 12).
 
-=====================  ===================  ================================================
-Instance               Module               Function
-=====================  ===================  ================================================
-``u_datapath``         ``chunk_datapath``   payload path, the six units below
-``  u_ingress``        ``payload_ingress``  input register, segment framing, ``tready``
-``  u_window``         ``beat_window``      two-beat window, chunk phase, output issue
-``  u_rotator``        ``byte_rotator``     crossbar of ``XBAR_BYTES`` lanes, tail path
-``  u_stamp``          ``stamp_checker``    stamp fields, framing, chunk boundaries
-``  u_crc``            ``crc32c_engine``    256-bit CRC-32C, two contexts, partial beats
-``  u_pattern``        ``pattern_checker``  two PRBS-31 contexts, first bad byte
-``u_state``            ``connection_state`` four 256x128 banks, S2 update, write-back,
-                                            bypass, initialization, sweep and clear
-``u_counters``         ``counter_bank``     four 256x64 banks, read-modify-write, reads
-``u_verdict``          ``verdict_builder``  class, OFFSET check, record, increments
-``u_events``           ``event_queue``      two 128x64 1R1W banks, output buffer
-``u_regs``             ``axil_registers``   AXI4-Lite slave, registers, transfers to ``clk``
-=====================  ===================  ================================================
+=====================  =====================  ================================================
+Instance               Module                 Function
+=====================  =====================  ================================================
+``u_datapath``         ``chunk_datapath``     payload path, the six units below
+``  u_ingress``        ``payload_ingress``    input register, segment framing, ``tready``
+``  u_window``         ``beat_window``        two-beat window, chunk phase, output issue
+``  u_rotator``        ``byte_rotator``       crossbar of ``XBAR_BYTES`` lanes, tail path
+``  u_stamp``          ``stamp_checker``      stamp fields, framing, chunk boundaries
+``  u_crc``            ``crc32c_engine``      256-bit CRC-32C, two contexts, partial beats
+``  u_pattern``        ``pattern_checker``    two PRBS-31 contexts, first bad byte
+``u_state``            ``connection_state``   four 256x128 banks, S2 update, write-back,
+                                              bypass, initialization, sweep and clear
+``u_counters``         ``counter_bank``       four 256x64 banks, read-modify-write, reads
+``u_verdict``          ``verdict_builder``    class, OFFSET check, record, increments
+``u_events``           ``event_queue``        two 128x64 1R1W banks, output buffer
+``u_regs``             ``axil_registers``     AXI4-Lite slave, registers, transfers to ``clk``
+=====================  =====================  ================================================
 
 SRAMs, clock gates and reset synchronizers are used only through the wrappers
 ``sram_256x128``, ``sram_256x64``, ``regfile_128x64``, ``clock_gate`` and

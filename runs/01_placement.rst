@@ -15,17 +15,17 @@ The flow ran from synthesis through the floorplan, scan swap and stitch, and
 global and detailed placement (``make place``), with ideal clocks and no
 hold repair. The following table gives its figures at the SS corner.
 
-==================================  ==================
-Figure                              Value
-==================================  ==================
-Synthesized cells, XBAR_BYTES = 32  29,895
-Synthesized cells, XBAR_BYTES = 16  29,572
-Worst setup slack                   +38.9 ps
-Total negative slack                0
-Worst hold slack, FF, before repair -25.8 ps
-Cell area                           14,499 um2
-Utilization                         48%
-==================================  ==================
+====================================  ==================
+Figure                                Value
+====================================  ==================
+Synthesized cells, XBAR_BYTES = 32    29,895
+Synthesized cells, XBAR_BYTES = 16    29,572
+Worst setup slack                     +38.9 ps
+Total negative slack                  0
+Worst hold slack, FF, before repair   -25.8 ps
+Cell area                             14,499 um2
+Utilization                           48%
+====================================  ==================
 
 2. Decision
 ===========

@@ -42,14 +42,14 @@ placed at the pin and driven from that buffer's parent net, so the pin sees
 one buffer stage and a short wire like the registers do. The following
 table gives the figures before and after.
 
-==========================  ==========  ==========
-Figure                      Leaf net    Own copy
-==========================  ==========  ==========
-Latest SRAM clock latency   407 ps      338 ps
-Hold buffers after the tree 4,342       2,313
-Worst setup slack           +14.3 ps    +9.1 ps
-Worst hold slack            +10.0 ps    +10.0 ps
-==========================  ==========  ==========
+============================  ==========  ==========
+Figure                        Leaf net    Own copy
+============================  ==========  ==========
+Latest SRAM clock latency     407 ps      338 ps
+Hold buffers after the tree   4,342       2,313
+Worst setup slack             +14.3 ps    +9.1 ps
+Worst hold slack              +10.0 ps    +10.0 ps
+============================  ==========  ==========
 
 The register tree of ``clk`` had 262 to 276 ps of latency with 14.6 ps of
 skew, and ``axil_clk`` 131 to 134 ps. The root buffer of ``clk`` stands by
