@@ -23,9 +23,15 @@ Run  Stage reached        WNS        TNS    Hold WNS   Overflow  DRC    Area    
 04   GDS, whole sign-off  +51.4 ps   0      +7.9 ps    0         0      14,907 um2  50%
 05   GDS, whole sign-off  +44.8 ps   0      +2.2 ps    0         0      --          50%
 06   GDS, whole sign-off  +35.5 ps   0      +4.6 ps    0         0      14,741 um2  50%
+07   GDS, whole sign-off  +35.5 ps   0      +4.6 ps    0         0      14,741 um2  50%
 ===  ===================  =========  =====  =========  ========  =====  ==========  ===========
 
 Run 01 is the flow through placement with ideal clocks, before any hold
 repair. Run 02 gives the figures after the repair that follows the tree.
 Run 03's hold miss is in the shift mode, on a reset input. Run 06 is the
-first ``make signoff`` in a fresh clone, and the first SIGNOFF PASS.
+first ``make signoff`` in a fresh clone, and the first SIGNOFF PASS. Run 07
+is ``make signoff`` in a fresh clone of commit 6e5694f, with the renewed
+record and the current testbench. It rebuilt the run 06 layout exactly
+(the same final DEF and figures), passed sign-off with the record compared
+(mutants 29 of 30 and 19 of 20, coverage 99.78% and 99.10%), and passed every
+own check, the ECO trial included, in 66 minutes.

@@ -13,17 +13,17 @@ with about 35,900 placed cells and ten SRAM macros.
 
 ## Status
 
-The block is **signed off at the layout of commit `7755c77`**: `make signoff`
-in a fresh clone rebuilt every stage from synthesis and ended with SIGNOFF
-PASS, and every one of the project's own checks passed (run 06,
-`runs/06_clock_macros_eco.rst`). Later commits changed the testbench, the
-ECO stage's repair branch, which this layout does not enter, and documents.
-The RTL is frozen at commit `e358180` (see `doc/plan.rst`, section 13).
+The block is **signed off at commit `6e5694f`**: `make signoff` in a fresh
+clone of that commit, with an empty home folder, rebuilt every stage from
+synthesis in 66 minutes, ended with SIGNOFF PASS (28 checks passed, the
+`record` band included), and passed every one of the project's own checks
+(run 07 in `runs/runs.rst`; the layout is that of run 06,
+`runs/06_clock_macros_eco.rst`, which the build repeats exactly). Later
+commits changed documents only. The RTL is frozen at commit `e358180` (see
+`doc/plan.rst`, section 13).
 
 The following table gives the targets of the requirements against the
-measured results. Layout figures come from run 06. Bench, mutant and
-coverage figures come from the sign-off function checks of `make ci` in a
-fresh clone of commit `737914d`, the current testbench.
+measured results, all from run 07.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -42,10 +42,10 @@ fresh clone of commit `737914d`, the current testbench.
 | Coverage, lines and branches | 90% | 99.78%, 99.10% | sign-off `coverage` |
 | Clock skew, SRAM clock offset (own bounds 60 ps, 40 ps) | | 27.7 ps, 9.1 ps at SS | `scripts/clock_report.tcl` |
 
-`signoff/pending` is empty. The ECO stage's repair branch was run by
-`make eco-trial` on a copy of the run 06 layout with a 36.9 ps setup miss
-and a 5.1 ps hold miss planted, and sign-off timed the repaired copy at
-+3.6 ps setup and +4.5 ps hold.
+`signoff/pending` is empty. In the same run, `make eco-trial` ran the ECO
+stage's repair branch on a copy of the layout with a 36.9 ps setup miss and a
+5.1 ps hold miss planted, and sign-off timed the repaired copy at +3.6 ps
+setup and +4.5 ps hold.
 
 ## Open
 
