@@ -73,3 +73,7 @@ min = 256.0
 [[goal]]
 figure = "bench_max_verdict_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 31500.0
