@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all cells synth floorplan place cts grt route eco eco-trial final views picture signoff check-clocks equivalence equivalence-placed early check-floorplan check-cells slvt-share FORCE
+.PHONY: all cells synth floorplan place cts grt route eco eco-trial final views picture signoff check-clocks equivalence equivalence-placed early check-floorplan check-cells slvt-share margins FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -312,6 +312,20 @@ equivalence-placed: $(PLACE_NETLIST)
 early: $(PLACE_DEF)
 	signoff run signoff/payload_verifier.toml -j $(THREADS) --early $(PLACE_DEF) --out $(BUILD)/signoff/early
 
+# Margins left by the sign-off run: endpoints near their limits, and the
+# hold buffers by the kind of path they sit on
+SIGNOFF_TIMING = $(BUILD)/signoff/payload_verifier/timing
+
+margins: $(FINAL_DEF)
+	@for mode in func shift; do \
+	    python3 scripts/endpoint_margins.py $(SIGNOFF_TIMING)/$$mode/SS/sta.tsv 0.020 \
+	        $(SIGNOFF_TIMING)/$$mode/FF/sta.tsv 0.010 || exit 1; \
+	done | tee $(BUILD)/layout/margins.rpt
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=constraints/func.sdc \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/hold_buffers.tcl > $(BUILD)/layout/hold_buffers.log 2>&1 \
+	    || { tail -20 $(BUILD)/layout/hold_buffers.log; exit 1; }
+	sed -n '/^no timed hold path/p; /^kind /,/^total /p' $(BUILD)/layout/hold_buffers.log | tee -a $(BUILD)/layout/margins.rpt
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -328,7 +342,8 @@ SIGNOFF_STEPS = \
     "equivalence:$(MAKE) --no-print-directory equivalence" \
     "scan-sim:$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)" \
     "xcheck:$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)" \
-    "eco-trial:$(MAKE) --no-print-directory eco-trial"
+    "eco-trial:$(MAKE) --no-print-directory eco-trial" \
+    "margins:$(MAKE) --no-print-directory margins"
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(APPROVED_LIST)
 	@failed=""; \
