@@ -65,7 +65,7 @@ scan-sim-bad: $(SCAN_NETLIST) $(CELL_MODEL_DIR)/cells.f
 	@failed=0; \
 	for case in $(SCAN_BAD_CASES); do \
 	    fault=$${case%%:*}; reason=$${case#*:}; \
-	    python3 tests/cases/break_scan_chain.py $$fault $(SCAN_NETLIST) $(SCAN_BAD_DIR)/$$fault.v || exit 1; \
+	    python3 tests/faults/break_scan_chain.py $$fault $(SCAN_NETLIST) $(SCAN_BAD_DIR)/$$fault.v || exit 1; \
 	    if $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(SCAN_BAD_DIR)/$$fault.v \
 	            SCAN_DIR=$(SCAN_BAD_DIR)/$$fault > $(SCAN_BAD_DIR)/$$fault.log 2>&1; then \
 	        echo "FAIL $$fault: scan-sim passed"; failed=1; \
@@ -107,10 +107,10 @@ xcheck: $(XCHECK_INPUTS)
 # The bad RTL is a copy in which one valid flop is left out of the reset
 XCHECK_BAD_DIR = $(CHECKS_DIR)/xcheck_bad
 
-xcheck-bad: $(RTL_FILES) tests/cases/unreset_head_valid.patch
+xcheck-bad: $(RTL_FILES) tests/faults/unreset_head_valid.patch
 	rm -rf $(XCHECK_BAD_DIR) && mkdir -p $(XCHECK_BAD_DIR)
 	cp -r rtl $(XCHECK_BAD_DIR)/rtl
-	patch -d $(XCHECK_BAD_DIR) -p1 --no-backup-if-mismatch < tests/cases/unreset_head_valid.patch
+	patch -d $(XCHECK_BAD_DIR) -p1 --no-backup-if-mismatch < tests/faults/unreset_head_valid.patch
 	@if $(MAKE) --no-print-directory xcheck XCHECK_NETLIST= XCHECK_DIR=$(XCHECK_BAD_DIR)/run \
 	        XCHECK_RTL="$(addprefix $(XCHECK_BAD_DIR)/,$(RTL_FILES))" > $(XCHECK_BAD_DIR)/run.log 2>&1; then \
 	    echo "FAIL unreset_head_valid: xcheck passed"; exit 1; \

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # break_scan_chain.py
-# Netlist copy with one scan flop disconnected
+# Deliberate test bug disconnecting one scan flop
 # ============================================================================
 
 import argparse
