@@ -132,3 +132,58 @@ names = [
     "s_axil_wstrb[3]",
 ]
 reason = "the register map ignores byte address bits 1:0, and CONTROL, the only writable register, takes bit 0 under wstrb[0] alone"
+
+# ----------------------------------------------------------------------------
+# Own-check faults
+# ----------------------------------------------------------------------------
+
+# Each check runs on the copied build by its script, or by make with the
+# layout files it reads given under -o. Layout stamps hash the project's
+# path, so in a copy any layout target would be rebuilt from synthesis.
+
+[[fault]]
+name    = "unapproved_cell"
+build   = "python3 tests/faults/layout_faults.py unapproved build/layout/payload_verifier.def"
+command = "tclsh scripts/check_cells.tcl build/cells/approved.txt build/layout/payload_verifier.def"
+says    = "use cells outside the approved list"
+needs   = ["build/layout/payload_verifier.def"]
+
+[[fault]]
+name    = "slvt_heavy"
+build   = "python3 tests/faults/layout_faults.py slvt build/layout/payload_verifier.def"
+command = "tclsh scripts/slvt_share.tcl build/layout/payload_verifier.def"
+says    = "slvt_share: FAIL"
+needs   = ["build/layout/payload_verifier.def"]
+
+[[fault]]
+name    = "misplaced_floorplan"
+build   = "python3 tests/faults/layout_faults.py misplace build/layout/3_place.def"
+command = "make check-floorplan -o build/layout/2_floorplan.def -o build/layout/3_place.def"
+says    = "check_floorplan: FAIL, 3 findings"
+needs   = ["build/layout/2_floorplan.def", "build/layout/3_place.def"]
+
+[[fault]]
+name    = "late_macro_clock"
+build   = "python3 tests/faults/layout_faults.py late_clock build/layout/payload_verifier.def"
+command = "make check-clocks -o build/layout/payload_verifier.def"
+says    = "a macro clock pin"
+needs   = ["build/layout/payload_verifier.def", "build/orfs/results/asap7/payload_verifier/base/6_final.spef"]
+
+[[fault]]
+name    = "broken_scan_chain"
+build   = "python3 tests/faults/break_scan_chain.py cut build/layout/payload_verifier.v build/layout/payload_verifier.v"
+command = "make scan-sim THREADS=4 SCAN_NETLIST=build/layout/payload_verifier.v -o build/layout/payload_verifier.v"
+says    = "no scan input or output is reached"
+needs   = ["build/layout/payload_verifier.v"]
+
+[[fault]]
+name    = "unreset_head_valid"
+build   = "patch -p1 --no-backup-if-mismatch < tests/faults/unreset_head_valid.patch"
+command = "make xcheck THREADS=4"
+says    = "evt_valid unknown in"
+
+[[fault]]
+name    = "eco_router_marker"
+build   = "bash tests/faults/eco_router_marker.sh"
+command = "python3 scripts/eco_trial_check.py build/orfs/logs/asap7/payload_verifier/eco_trial/5_4_plant.log build/orfs/logs/asap7/payload_verifier/eco_trial/5_4_eco.log build/orfs/reports/asap7/payload_verifier/eco_trial/5_4_eco_drc.rpt"
+says    = "eco_trial: FAIL, router markers left"
