@@ -139,7 +139,8 @@ reason = "the register map ignores byte address bits 1:0, and CONTROL, the only 
 
 # Each check runs on the copied build by its script, or by make with the
 # layout files it reads given under -o. Layout stamps hash the project's
-# path, so in a copy any layout target would be rebuilt from synthesis.
+# path and THREADS, so in a copy a layout target would be remade from the
+# floorplan on.
 
 [[fault]]
 name    = "unapproved_cell"
