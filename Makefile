@@ -46,8 +46,9 @@ STAMPS = $(BUILD)/stamps
 include tools/tools.mk
 
 # The flow call as a layout stamp sees it. Paths count from the project's
-# root, so that a build copied to another folder keeps its stamps.
-LAYOUT_STAMP = $(subst $(CURDIR),.,$(subst $(CURDIR)/,,$(LAYOUT_MAKE)))
+# root, so that a build copied to another folder keeps its stamps. The
+# thread count is left out because the layout is the same at any count.
+LAYOUT_STAMP = $(filter-out NUM_CORES=%,$(subst $(CURDIR),.,$(subst $(CURDIR)/,,$(LAYOUT_MAKE))))
 
 # ----------------------------------------------------------------------------
 # Approved cells
@@ -331,9 +332,11 @@ margins: $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 
 # Every step runs, and the target fails at the end if any of them failed.
-# The scan shift simulation and the reset check come from their own
+# The ECO trial comes first, because a planted fault of sign-off reads its
+# logs. The scan shift simulation and the reset check come from their own
 # include, on the routed netlist.
 SIGNOFF_STEPS = \
+    "eco-trial:$(MAKE) --no-print-directory eco-trial" \
     "signoff:$(SIGNOFF) --out $(BUILD)/signoff/payload_verifier" \
     "check-cells:tclsh scripts/check_cells.tcl $(APPROVED_LIST) $(FINAL_DEF)" \
     "slvt-share:tclsh scripts/slvt_share.tcl $(FINAL_DEF)" \
@@ -342,7 +345,6 @@ SIGNOFF_STEPS = \
     "equivalence:$(MAKE) --no-print-directory equivalence" \
     "scan-sim:$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)" \
     "xcheck:$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)" \
-    "eco-trial:$(MAKE) --no-print-directory eco-trial" \
     "margins:$(MAKE) --no-print-directory margins"
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(APPROVED_LIST)

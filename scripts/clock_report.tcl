@@ -67,6 +67,16 @@ proc drives_clock {cell} {
 set report [open $::env(REPORT_FILE) w]
 set failures 0
 set lines {}
+
+# Every macro clock pin must be reached by a clock, so the pins are listed
+# from the cells' own timing arcs before any clock is traced.
+set macro_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_memory]} {
+        lappend macro_pins [get_full_name $pin]
+    }
+}
+set clocked_pins {}
 lappend lines [format "%-9s %-5s %8s %8s %8s %8s %8s %8s" clock corner sinks min_ps mean_ps max_ps skew_ps macro_ps]
 
 foreach clock [all_clocks] {
@@ -85,6 +95,7 @@ foreach clock [all_clocks] {
             }
             if {[get_property $cell is_memory]} {
                 lappend macros $value
+                lappend clocked_pins [get_full_name $pin]
             } else {
                 lappend registers $value
             }
@@ -116,6 +127,17 @@ foreach clock [all_clocks] {
                 $clock_name $corner $macro_offset $macro_max]
             incr failures
         }
+    }
+}
+
+if {![llength $macro_pins]} {
+    lappend lines "FAIL no macro clock pin found"
+    incr failures
+}
+foreach pin $macro_pins {
+    if {$pin ni $clocked_pins} {
+        lappend lines "FAIL macro clock pin $pin has no clock latency"
+        incr failures
     }
 }
 

@@ -138,9 +138,8 @@ reason = "the register map ignores byte address bits 1:0, and CONTROL, the only 
 # ----------------------------------------------------------------------------
 
 # Each check runs on the copied build by its script, or by make with the
-# layout files it reads given under -o. Layout stamps hash the project's
-# path and THREADS, so in a copy a layout target would be remade from the
-# floorplan on.
+# layout files it reads given under -o, so that a damaged layout file is
+# never remade.
 
 [[fault]]
 name    = "unapproved_cell"
@@ -168,6 +167,13 @@ name    = "late_macro_clock"
 build   = "python3 tests/faults/layout_faults.py late_clock build/layout/payload_verifier.def"
 command = "make check-clocks -o build/layout/payload_verifier.def"
 says    = "a macro clock pin"
+needs   = ["build/layout/payload_verifier.def", "build/orfs/results/asap7/payload_verifier/base/6_final.spef"]
+
+[[fault]]
+name    = "unclocked_macro"
+build   = "python3 tests/faults/layout_faults.py unclocked build/layout/payload_verifier.def"
+command = "make check-clocks -o build/layout/payload_verifier.def"
+says    = "has no clock latency"
 needs   = ["build/layout/payload_verifier.def", "build/orfs/results/asap7/payload_verifier/base/6_final.spef"]
 
 [[fault]]

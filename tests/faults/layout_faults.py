@@ -130,7 +130,29 @@ def late_clock(text, stages=3):
     return recount(text, "COMPONENTS", stages)
 
 
-FAULTS = {"unapproved": unapproved, "slvt": slvt, "misplace": misplace, "late_clock": late_clock}
+# ----------------------------------------------------------------------------
+# SRAM clock pin off the clock
+# ----------------------------------------------------------------------------
+
+# Bank 0 of the state memory leaves its clock net for the rst_n port's net,
+# which no clock reaches.
+def unclocked(text):
+    pin = "( u_state.g_bank\\[0\\].u_bank.u_macro clk )"
+    start, end = section(text, "NETS")
+    body = text[start:end]
+    if body.count(pin) != 1:
+        sys.exit(f"{pin} is on {body.count(pin)} nets")
+    body = body.replace(pin + " ", "", 1) if pin + " " in body else body.replace(pin, "", 1)
+    port = "( PIN rst_n )"
+    if body.count(port) != 1:
+        sys.exit(f"{port} is on {body.count(port)} nets")
+    body = body.replace(port, f"{port} {pin}", 1)
+    print("unclocked: u_state.g_bank[0] clk moved to the rst_n net")
+    return text[:start] + body + text[end:]
+
+
+FAULTS = {"unapproved": unapproved, "slvt": slvt, "misplace": misplace, "late_clock": late_clock,
+          "unclocked": unclocked}
 
 
 def main():

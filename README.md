@@ -87,8 +87,8 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make model` | the Murphi models (needs the `rumur` package; not in CI) |
 
 `build/` is the build folder. Every stage is redone when the content of its
-inputs changes. A layout stage is also redone when the project's path or
-`THREADS` differs from the build's, because both are part of its stamp.
+inputs changes. A copy of the checkout with its build folder, elsewhere or
+at another `THREADS`, redoes nothing.
 
 Each of the project's own checks has a planted fault in
 `signoff/payload_verifier.toml` (`[[fault]]`, with its scripts and patch in
@@ -102,6 +102,7 @@ the damaged one.
 | `slvt_heavy` | 30% of the final DEF's logic cells become SLVT | `scripts/slvt_share.tcl` |
 | `misplaced_floorplan` | state bank 1 flipped to MY, `evt_valid` moved to the west edge, in the placed DEF | `make check-floorplan` |
 | `late_macro_clock` | state bank 0's clock pin moved behind three buffers in the final DEF | `make check-clocks` |
+| `unclocked_macro` | state bank 0's clock pin moved to the `rst_n` net in the final DEF | `make check-clocks` |
 | `broken_scan_chain` | one scan flop's SI left open in the routed netlist | `make scan-sim` |
 | `unreset_head_valid` | `head_valid` left out of the event queue's reset, in the RTL | `make xcheck` |
 | `eco_router_marker` | a short added to the ECO trial's router report | `scripts/eco_trial_check.py` |
