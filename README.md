@@ -107,8 +107,8 @@ the damaged one.
 | `unreset_head_valid` | `head_valid` left out of the event queue's reset, in the RTL | `make xcheck` |
 | `eco_router_marker` | a short added to the ECO trial's router report | `scripts/eco_trial_check.py` |
 
-`signoff run signoff/payload_verifier.toml -j 4 --only faults --out
-build/signoff/checkfaults` caught all seven in 165 s (2 min 46 s of wall time).
+`signoff run signoff/payload_verifier.toml -j 4 --only faults` caught all
+eight in 184 s, on the run 07 layout.
 
 ## Documents
 
