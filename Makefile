@@ -45,6 +45,10 @@ STAMPS = $(BUILD)/stamps
 
 include tools/tools.mk
 
+# The flow call as a layout stamp sees it. Paths count from the project's
+# root, so that a build copied to another folder keeps its stamps.
+LAYOUT_STAMP = $(subst $(CURDIR),.,$(subst $(CURDIR)/,,$(LAYOUT_MAKE)))
+
 # ----------------------------------------------------------------------------
 # Approved cells
 # ----------------------------------------------------------------------------
@@ -103,14 +107,14 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.
 PLACE_INPUTS     = flow/pins.tcl flow/scan_stitch.tcl
 
 $(STAMPS)/floorplan.stamp: FORCE | $(SYNTH_NETLIST)
-	$(call stamp,$(SYNTH_NETLIST) $(DONT_USE_LIST) $(FLOW_SETTINGS) $(FLOORPLAN_INPUTS),$(LAYOUT_MAKE))
+	$(call stamp,$(SYNTH_NETLIST) $(DONT_USE_LIST) $(FLOW_SETTINGS) $(FLOORPLAN_INPUTS),$(LAYOUT_STAMP))
 
 $(FLOORPLAN_ODB): $(STAMPS)/floorplan.stamp
 	$(LAYOUT_MAKE) clean_synth clean_floorplan
 	$(LAYOUT_MAKE) do-yosys do-1_synth do-floorplan
 
 $(STAMPS)/place.stamp: FORCE | $(FLOORPLAN_ODB)
-	$(call stamp,$(FLOORPLAN_ODB) $(FLOW_SETTINGS) $(PLACE_INPUTS),$(LAYOUT_MAKE))
+	$(call stamp,$(FLOORPLAN_ODB) $(FLOW_SETTINGS) $(PLACE_INPUTS),$(LAYOUT_STAMP))
 
 $(PLACE_ODB): $(STAMPS)/place.stamp
 	$(LAYOUT_MAKE) clean_place
@@ -144,21 +148,21 @@ ROUTE_DEF  = $(BUILD)/layout/5_route.def
 CTS_INPUTS   = flow/clock_tree.tcl flow/clock_repair.tcl $(LAYOUT_TOOL_TCL)
 
 $(STAMPS)/cts.stamp: FORCE | $(PLACE_ODB)
-	$(call stamp,$(PLACE_ODB) $(FLOW_SETTINGS) $(CTS_INPUTS),$(LAYOUT_MAKE))
+	$(call stamp,$(PLACE_ODB) $(FLOW_SETTINGS) $(CTS_INPUTS),$(LAYOUT_STAMP))
 
 $(CTS_ODB): $(STAMPS)/cts.stamp
 	$(LAYOUT_MAKE) clean_cts
 	$(LAYOUT_MAKE) do-cts
 
 $(STAMPS)/grt.stamp: FORCE | $(CTS_ODB)
-	$(call stamp,$(CTS_ODB) $(FLOW_SETTINGS),$(LAYOUT_MAKE))
+	$(call stamp,$(CTS_ODB) $(FLOW_SETTINGS),$(LAYOUT_STAMP))
 
 $(GRT_ODB): $(STAMPS)/grt.stamp
 	$(LAYOUT_MAKE) clean_route
 	$(LAYOUT_MAKE) do-5_1_grt
 
 $(STAMPS)/route.stamp: FORCE | $(GRT_ODB)
-	$(call stamp,$(GRT_ODB) $(FLOW_SETTINGS),$(LAYOUT_MAKE))
+	$(call stamp,$(GRT_ODB) $(FLOW_SETTINGS),$(LAYOUT_STAMP))
 
 $(ROUTE_ODB): $(STAMPS)/route.stamp
 	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell
@@ -194,7 +198,7 @@ $(ROUTED_SIGNOFF)/report.json: $(ROUTE_DEF)
 	test -s $(ROUTED_SPEF)/SS.spef -a -s $(ROUTED_SPEF)/FF.spef
 
 $(STAMPS)/eco.stamp: FORCE | $(ROUTED_SIGNOFF)/report.json
-	$(call stamp,$(ROUTE_ODB) flow/eco.tcl $(ROUTED_SPEF)/SS.spef $(ROUTED_SPEF)/FF.spef,$(LAYOUT_MAKE))
+	$(call stamp,$(ROUTE_ODB) flow/eco.tcl $(ROUTED_SPEF)/SS.spef $(ROUTED_SPEF)/FF.spef,$(LAYOUT_STAMP))
 
 $(ECO_ODB): $(STAMPS)/eco.stamp
 	rm -f $@
@@ -203,7 +207,7 @@ $(ECO_ODB): $(STAMPS)/eco.stamp
 	test -s $@
 
 $(STAMPS)/finish.stamp: FORCE | $(ECO_ODB)
-	$(call stamp,$(ECO_ODB) $(FLOW_SETTINGS) flow/final_report.tcl,$(LAYOUT_MAKE))
+	$(call stamp,$(ECO_ODB) $(FLOW_SETTINGS) flow/final_report.tcl,$(LAYOUT_STAMP))
 
 $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(STAMPS)/finish.stamp
 	$(LAYOUT_MAKE) clean_finish
