@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all cells synth floorplan place cts grt route eco eco-trial final views picture signoff check-clocks equivalence equivalence-placed early check-floorplan check-cells slvt-share FORCE
+.PHONY: all cells synth floorplan place cts grt route eco eco-trial final views view-reference check-lef check-model picture signoff check-clocks equivalence equivalence-placed early check-floorplan check-cells slvt-share FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -301,6 +301,55 @@ $(VIEWS) &: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(VIEWS_SPEF)/SS.spef flo
 views: $(VIEWS)
 
 # ----------------------------------------------------------------------------
+# View checks
+# ----------------------------------------------------------------------------
+
+VIEW_CHECKS = $(BUILD)/checks/views
+
+# Flat timing of the port paths of each mode and corner, which the models
+# must repeat. port_timing MODE: from the final DEF and that corner's SPEF
+define port_timing
+	@mkdir -p $(dir $@)
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* LAYOUT_DEF=$(VIEW).def LAYOUT_SPEF=$(VIEW)_$*.spef \
+	    LAYOUT_SDC=constraints/$(1).sdc PORT_TIMING=$@.new \
+	    openroad -no_splash -no_init -threads $(VIEW_THREADS) -exit scripts/port_timing.tcl > $(@:.tsv=.log) 2>&1 \
+	    || { tail -20 $(@:.tsv=.log); exit 1; }
+	mv $@.new $@
+endef
+
+MODE_SDC_PARTS = scripts/port_timing.tcl constraints/clocks.sdc constraints/ports.sdc
+
+$(VIEW_CHECKS)/func_%.tsv: $(VIEW).def $(VIEW)_%.spef constraints/func.sdc $(MODE_SDC_PARTS)
+	$(call port_timing,func)
+
+$(VIEW_CHECKS)/shift_%.tsv: $(VIEW).def $(VIEW)_%.spef constraints/shift.sdc $(MODE_SDC_PARTS)
+	$(call port_timing,shift)
+
+view-reference: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/$(mode)_$(corner).tsv))
+
+check-lef:
+	python3 scripts/check_lef.py --lef $(VIEW).lef --gds $(VIEW).gds --def $(VIEW).def \
+	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --doc doc/integration.rst
+
+# A model gives each input its routed port net as one lumped load, where
+# flat timing also sees the net's resistance. That moved setup and hold by
+# up to 7 ps at SS, so the bound is 10 ps, 1% of the clk period.
+MODEL_TOLERANCE_PS ?= 10
+
+check-model:
+	@failed=""; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    model=$(VIEW)_$$([ $$mode = func ] && echo $$corner || echo shift_$$corner).lib; \
+	    python3 scripts/check_model.py --mode $$mode --corner $$corner --model $$model \
+	        --driver-lib $$(ls $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$${corner}_nldm_2*.lib* | head -1) \
+	        --reference $(VIEW_CHECKS)/$${mode}_$$corner.tsv --mode-sdc $(VIEW)_$$mode.sdc \
+	        --limits signoff/payload_verifier.limits.toml --netlist $(VIEW).v --work $(VIEW_CHECKS)/$${mode}_$$corner \
+	        --tolerance-ps $(MODEL_TOLERANCE_PS) --platform $(PLATFORM_DIR) || failed="$$failed $$mode/$$corner"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "model check failed at:$$failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
 
@@ -365,7 +414,9 @@ SIGNOFF_STEPS = \
     "equivalence:$(MAKE) --no-print-directory equivalence" \
     "scan-sim:$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)" \
     "xcheck:$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)" \
-    "eco-trial:$(MAKE) --no-print-directory eco-trial"
+    "eco-trial:$(MAKE) --no-print-directory eco-trial" \
+    "check-lef:$(MAKE) --no-print-directory views check-lef" \
+    "check-model:$(MAKE) --no-print-directory view-reference check-model"
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(APPROVED_LIST)
 	@failed=""; \
