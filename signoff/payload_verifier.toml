@@ -132,3 +132,27 @@ names = [
     "s_axil_wstrb[3]",
 ]
 reason = "the register map ignores byte address bits 1:0, and CONTROL, the only writable register, takes bit 0 under wstrb[0] alone"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/payload_verifier.lef"
+built     = "build/views/payload_verifier.lef"
+
+[[rebuilt]]
+committed = "views/payload_verifier_SS.lib"
+built     = "build/views/payload_verifier_SS.lib"
+
+[[rebuilt]]
+committed = "views/payload_verifier_FF.lib"
+built     = "build/views/payload_verifier_FF.lib"
+
+[[rebuilt]]
+committed = "views/payload_verifier_shift_SS.lib"
+built     = "build/views/payload_verifier_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/payload_verifier_shift_FF.lib"
+built     = "build/views/payload_verifier_shift_FF.lib"
