@@ -97,3 +97,40 @@ Full scan has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by
 location and balanced to within one flop. Each flop inverts the shifted data.
 Shift runs at 100 MHz with ``scan_en`` high. The reset synchronizers are not on
 the chains. The chain order of a build is in its scan report.
+
+8 Hand-off views
+================
+
+``make views`` writes every view from the routed database that sign-off
+passed, into ``build/views`` under the names in the following table. The
+abstract and the four timing models are also committed under ``views/``, and
+sign-off checks that a rebuild equals them.
+
+====================================  ==============================================================
+File                                  Contents
+====================================  ==============================================================
+``payload_verifier.odb``              routed database, and the same layout as ``payload_verifier.def``
+``payload_verifier.gds``              layout
+``payload_verifier.lef``              abstract, with M1 to M9 obstructed over the whole block
+``payload_verifier.v``                netlist without physical cells
+``payload_verifier_power.v``          netlist with ``VDD`` and ``VSS`` on every cell, for chip LVS
+``payload_verifier_SS.spef``          sign-off's extraction at SS, also ``_TT`` and ``_FF``
+``payload_verifier_func.sdc``         ``constraints/func.sdc`` written for the final netlist
+``payload_verifier_shift.sdc``        ``constraints/shift.sdc`` written for the final netlist
+``payload_verifier_SS.lib``           functional model from the SS extraction, also ``_FF``
+``payload_verifier_shift_SS.lib``     shift model from the SS extraction, also ``_shift_FF``
+``payload_verifier_cells.rpt``        cell masters and counts of the final layout
+====================================  ==============================================================
+
+Each model is written in a session with only its own corner loaded. Its
+setup and hold checks include the block's 5% derates, and its clock-to-output
+arcs take the chip's derate like any other cell. The clock pins carry the
+block's tree latency, so the chip's clocks must be propagated to the block.
+
+The scan ports' shift timing comes in separate shift-mode models, which keep
+the cell name and pins of the functional ones. The two modes give the same
+arcs at ``scan_in`` and ``scan_out``, but shift mode also checks hold at
+``rst_n`` and ``axil_rst_n``, which functional mode waives because the
+synchronizers absorb any arrival. One model for both would put those checks
+into functional timing, where they are false, so the chip's shift-mode timing
+reads the shift models with the shift budgets of Section 4.
