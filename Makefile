@@ -310,8 +310,8 @@ VIEW_CHECKS = $(BUILD)/checks/views
 # must repeat. port_timing MODE: from the final DEF and that corner's SPEF
 define port_timing
 	@mkdir -p $(dir $@)
-	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* LAYOUT_DEF=$(VIEW).def LAYOUT_SPEF=$(VIEW)_$*.spef \
-	    LAYOUT_SDC=constraints/$(1).sdc PORT_TIMING=$@.new \
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(VIEWS_SPEF)/$*.spef \
+	    LAYOUT_SDC=constraints/$(1).sdc PORT_TIMING=$@.new LIBERTY_COPIES=$(VIEW_CHECKS)/liberty_$(1)_$* \
 	    openroad -no_splash -no_init -threads $(VIEW_THREADS) -exit scripts/port_timing.tcl > $(@:.tsv=.log) 2>&1 \
 	    || { tail -20 $(@:.tsv=.log); exit 1; }
 	mv $@.new $@
@@ -319,10 +319,10 @@ endef
 
 MODE_SDC_PARTS = scripts/port_timing.tcl constraints/clocks.sdc constraints/ports.sdc
 
-$(VIEW_CHECKS)/func_%.tsv: $(VIEW).def $(VIEW)_%.spef constraints/func.sdc $(MODE_SDC_PARTS)
+$(VIEW_CHECKS)/func_%.tsv: $(FINAL_DEF) $(VIEWS_SPEF)/%.spef constraints/func.sdc $(MODE_SDC_PARTS)
 	$(call port_timing,func)
 
-$(VIEW_CHECKS)/shift_%.tsv: $(VIEW).def $(VIEW)_%.spef constraints/shift.sdc $(MODE_SDC_PARTS)
+$(VIEW_CHECKS)/shift_%.tsv: $(FINAL_DEF) $(VIEWS_SPEF)/%.spef constraints/shift.sdc $(MODE_SDC_PARTS)
 	$(call port_timing,shift)
 
 view-reference: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/$(mode)_$(corner).tsv))

@@ -18,9 +18,39 @@ if {[info exists ::env(LAYOUT_DEF)]} {
     foreach flavor {L R SL} {
         read_lef [glob $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_*.lef]
     }
+    # OpenSTA passes no clock edge through an ICG whose arc condition is
+    # held true (SE high in shift mode), which leaves the gated registers
+    # untimed. The SEQ libraries are read from copies without that
+    # condition on the gated clock's arcs, as sign-off reads them.
+    set copies $::env(LIBERTY_COPIES)
+    file mkdir $copies
     foreach flavor {LVT RVT SLVT} {
         foreach group {AO INVBUF OA SEQ SIMPLE} {
-            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_2*.lib*]] 0]
+            set lib [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_2*.lib*]] 0]
+            if {$group eq "SEQ"} {
+                set source [open $lib]
+                set copy [open $copies/[file tail $lib] w]
+                set depth 0
+                set arc_depth -1
+                set pin ""
+                while {[gets $source line] >= 0} {
+                    regexp {^\s*pin\s*\((\w+)\)} $line -> pin
+                    if {$arc_depth < 0 && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+                        set arc_depth $depth
+                    }
+                    set depth [expr {$depth + [regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+                    if {$arc_depth >= 0 && $depth <= $arc_depth} {
+                        set arc_depth -1
+                    }
+                    if {$arc_depth < 0 || $pin ne "GCLK" || ![regexp {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $line]} {
+                        puts $copy $line
+                    }
+                }
+                close $source
+                close $copy
+                set lib $copies/[file tail $lib]
+            }
+            read_liberty $lib
         }
     }
     foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
