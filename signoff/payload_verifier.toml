@@ -156,3 +156,40 @@ built     = "build/views/payload_verifier_shift_SS.lib"
 [[rebuilt]]
 committed = "views/payload_verifier_shift_FF.lib"
 built     = "build/views/payload_verifier_shift_FF.lib"
+
+# ----------------------------------------------------------------------------
+# View faults
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "lef_pin_off_grid"
+build   = "python3 tests/faults/lef_pin_off_grid.py"
+command = "make --no-print-directory check-lef"
+says    = "on M5 is off the routing grid"
+needs   = ["build/views/payload_verifier.lef", "build/views/payload_verifier.gds", "build/views/payload_verifier.def"]
+
+[[fault]]
+name    = "lef_open_layer"
+build   = "python3 tests/faults/lef_open_layer.py"
+command = "make --no-print-directory check-lef"
+says    = "M3 is open over"
+needs   = ["build/views/payload_verifier.lef", "build/views/payload_verifier.gds", "build/views/payload_verifier.def"]
+
+[[fault]]
+name    = "model_slow_output"
+build   = "python3 tests/faults/model_slow_output.py"
+command = "make --no-print-directory check-model"
+says    = "FAIL evt_valid latest"
+needs   = [
+    "build/views/payload_verifier.v",
+    "build/views/payload_verifier_func.sdc",
+    "build/views/payload_verifier_shift.sdc",
+    "build/views/payload_verifier_SS.lib",
+    "build/views/payload_verifier_FF.lib",
+    "build/views/payload_verifier_shift_SS.lib",
+    "build/views/payload_verifier_shift_FF.lib",
+    "build/checks/views/func_SS.tsv",
+    "build/checks/views/func_FF.tsv",
+    "build/checks/views/shift_SS.tsv",
+    "build/checks/views/shift_FF.tsv",
+]
