@@ -332,9 +332,9 @@ check-lef:
 	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --doc doc/integration.rst
 
-# A model gives each input its routed port net as one lumped load, where
-# flat timing also sees the net's resistance. That moved setup and hold by
-# up to 7 ps at SS, so the bound is 10 ps, 1% of the clk period.
+# A model gives each input's routed net as one lumped load, and the
+# differences grow with that load, to 7 ps at SS on s_axis_tdata[73]
+# (17.7 fF). The bound is 10 ps, 1% of the clk period.
 MODEL_TOLERANCE_PS ?= 10
 
 check-model:

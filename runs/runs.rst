@@ -24,6 +24,7 @@ Run  Stage reached        WNS        TNS    Hold WNS   Overflow  DRC    Area    
 05   GDS, whole sign-off  +44.8 ps   0      +2.2 ps    0         0      --          50%
 06   GDS, whole sign-off  +35.5 ps   0      +4.6 ps    0         0      14,741 um2  50%
 07   GDS, whole sign-off  +35.5 ps   0      +4.6 ps    0         0      14,741 um2  50%
+08   hand-off views       --         --     --         --        --     --          --
 ===  ===================  =========  =====  =========  ========  =====  ==========  ===========
 
 Run 01 is the flow through placement with ideal clocks, before any hold
@@ -34,4 +35,6 @@ is ``make signoff`` in a fresh clone of commit 6e5694f, with the renewed
 record and the current testbench. It rebuilt the run 06 layout exactly
 (the same final DEF and figures), passed sign-off with the record compared
 (mutants 29 of 30 and 19 of 20, coverage 99.78% and 99.10%), and passed every
-own check, the ECO trial included, in 66 minutes.
+own check, the ECO trial included, in 66 minutes. Run 08 leaves the final
+layout as it is and rebuilds the hand-off views from sign-off's extraction,
+with checks of the abstract and the timing models.
