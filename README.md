@@ -81,8 +81,9 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make final` | clock trees, routing, ECO stage, GDS |
 | `make eco-trial` | the ECO stage on a copy of the routed layout with planted setup and hold misses, timed by sign-off |
-| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks (approved cells, SLVT share, floorplan, clock skew and insertion, equivalence, scan shift simulation, four-state reset check, ECO trial) |
-| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC under `build/views` |
+| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks (approved cells, SLVT share, floorplan, clock skew and insertion, equivalence, scan shift simulation, four-state reset check, ECO trial, abstract and timing model checks) |
+| `make views` | the hand-off views under `build/views`, from sign-off's extraction: database, GDS, LEF, netlists, SPEF, SDC of each mode, Liberty of each mode at SS and FF (listed in `doc/integration.rst`, section 8); the LEF and Liberty files are committed under `views/` |
+| `make check-lef`, `make check-model` | the abstract against the GDS, pin table and tracks; the models at a small top level against flat timing (`make view-reference` first) |
 | `make bench` | the testbench runs on the RTL |
 | `make model` | the Murphi models (needs the `rumur` package; not in CI) |
 
