@@ -6,26 +6,28 @@ Cairngorm-PV integration notes
 =======
 
 ``payload_verifier`` is a flat hard block, placed once per port. Its outline is
-a rectangle about 1.5 times as tall as it is wide. Signals use M1 to M7 and
-every pin is on M4 to M7 at the edge given below. M8 and M9 carry only power,
-and the block's supply pins are its M9 straps (``VDD`` and ``VSS``). The
-hand-off views are the GDS, the abstract LEF, Liberty at the slow (SS) and fast
-(FF) corners, the netlist, SPEF and the SDC of each mode, built by ``make
-views``.
+a rectangle of 145.476 um by 216.000 um (31,423 um2), about 1.5 times as tall
+as it is wide. Signals use M1 to M7 and every pin is on M4 to M7 at the edge
+given below. M8 and M9 carry only power, and the block's supply pins are its
+M9 straps (``VDD`` and ``VSS``). Chip integration takes the block from the
+views of section 8 alone. Every figure in these notes comes from sign-off's
+run on the released layout, named in the README, and the figures that rest
+on the SRAMs' typical-only views are estimates (section 9).
 
 2 Pins
 ======
 
-The pins are grouped by edge as the following table shows.
+The pins are grouped by edge as the following table shows. Every signal pin
+is placed on its layer's routing track.
 
-==========  ===================================================================
-Edge        Pins
-==========  ===================================================================
-west        ``s_axis_*``, centred on the middle band
-east        ``evt_*``
-north       ``s_axil_*``, ``axil_clk``, ``axil_rst_n``
-south       ``clk``, ``rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-==========  ===================================================================
+==========  ======  ===============================================================
+Edge        Layer   Pins
+==========  ======  ===============================================================
+west        M4      ``s_axis_*``, centred on the middle band
+east        M4      ``evt_*``
+north       M5      ``s_axil_*``, ``axil_clk``, ``axil_rst_n``
+south       M5      ``clk``, ``rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+==========  ======  ===============================================================
 
 3 Clocks
 ========
@@ -40,8 +42,8 @@ chip's clock tree is free to use it.
 
 The block's own trees add the insertion delays in the following table, the
 mean arrival at the registers from the clock pin in sign-off's extraction of
-the run 06 layout. The two trees differ by about 90 ps inside the block, and
-its timing already allows for that, so the chip balances the two pins to
+the released layout. The two trees differ by about 90 ps inside the block,
+and its timing already allows for that, so the chip balances the two pins to
 each other and not to the registers.
 
 ============  ==========  ==========  ==========
@@ -73,30 +75,48 @@ scan ports      shift         5.0 ns      in and out, both clocks at 10 ns
 5 Resets
 ========
 
-Both resets are asynchronous and active low. ``rst_n`` must be low for at
-least 8 ``clk`` cycles and ``axil_rst_n`` for at least 4 ``axil_clk`` cycles,
-with both clocks running. After ``rst_n`` rises the block sweeps its state and
-counters for 256 cycles and keeps ``s_axis_tready`` low until the sweep ends.
-Either reset can be asserted alone. An AXI reset alone leaves verification
-running.
+Both resets are asynchronous at the pins, active low and synchronized inside
+the block by three stages, with both clocks running. The following table
+gives their lengths and behaviour, as the Interface specification (section
+3.2) states them.
+
+==================  ==========================  ==============================================
+Reset               Minimum low time            Behaviour
+==================  ==========================  ==============================================
+``rst_n``           8 ``clk`` cycles            resets the ``clk`` domain; state and counters
+                                                are swept for 256 cycles after it rises, and
+                                                ``s_axis_tready`` stays low until the sweep
+                                                ends, at most 300 ``clk`` cycles
+``axil_rst_n``      5 ``axil_clk`` cycles       resets the AXI4-Lite slave only; verification
+                                                keeps running
+==================  ==========================  ==============================================
+
+Either reset can be asserted alone. The reset pins carry a maximum delay
+inside the block, not a clocked budget, so the chip must bound their arrival
+itself. The timing models show the reset setup arcs but do not judge them.
 
 6 Power
 =======
 
-The static drop inside the block stays within 2% of the supply per rail, with
-the block fed at its M9 straps. The chip grid's own drop to those straps adds
-to it, so the chip's budget for the path to the block must leave the block its
-2%. The SRAM powers used in the drop analysis are 2.0 mW per 256x128, 1.2 mW
-per 256x64 and 1.0 mW per 128x64 at full activity. Figures that rest on the
-SRAMs' typical-only views are estimates.
+The supply pins are the ``VDD`` and ``VSS`` straps on M9, 13 shapes each. The
+static drop inside the block, with every strap held at the supply, was 1.68%
+of the supply on the worse rail at the workload's power (an estimate,
+section 9). The product allows 2% per rail in all, and the drops of the block
+and of the chip grid add, so the chip's grid may drop at most 0.32% of the
+supply from the bumps to the block's straps. The SRAM powers used in the drop
+analysis are 2.0 mW per 256x128, 1.2 mW per 256x64 and 1.0 mW per 128x64 at
+full activity. The block draws 60.1 mW on sign-off's workload at 1.0 GHz, of
+which 48.4 mW is the SRAMs' (an estimate).
 
 7 Scan
 ======
 
 Full scan has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by
-location and balanced to within one flop. Each flop inverts the shifted data.
-Shift runs at 100 MHz with ``scan_en`` high. The reset synchronizers are not on
-the chains. The chain order of a build is in its scan report.
+location and balanced to within one flop (430 or 431 flops). Each flop inverts
+the shifted data. Shift mode holds ``scan_en`` high and runs both clocks at
+10 ns, with the 5.0 ns budgets of section 4 on every port. The reset
+synchronizers are not on the chains. The chain order of a build is in its
+scan report (``build/checks/scan``).
 
 8 Hand-off views
 ================
@@ -133,4 +153,29 @@ arcs at ``scan_in`` and ``scan_out``, but shift mode also checks hold at
 ``rst_n`` and ``axil_rst_n``, which functional mode waives because the
 synchronizers absorb any arrival. One model for both would put those checks
 into functional timing, where they are false, so the chip's shift-mode timing
-reads the shift models with the shift budgets of Section 4.
+reads the shift models with the shift budgets of section 4.
+
+The views are built by ``make views``, and ``make check-lef`` and ``make
+check-model`` check them against the GDS, the pin table above and the block's
+own flat timing. ``make signoff`` runs all three.
+
+9 Caveats
+=========
+
+The following points limit what the views and figures promise.
+
+- The SRAMs have typical-only timing and power views. Their paths are timed
+  with 10% cell derates at SS and FF, and the power, the drop and the slack of
+  every path through an SRAM are estimates.
+- The timing models give each input's routed net as one lumped load. Against
+  the block's flat timing, their input setup and hold checks differ by up to
+  7.1 ps at SS and 5.3 ps at FF, and their hold checks accept arrivals up to
+  6.1 ps earlier, so the chip should keep 7 ps of hold margin at the block's
+  inputs.
+- The clock-to-output arcs carry no derate, so the chip applies its own 5%
+  to them. The chip's clocks must be propagated for the models' arrivals to
+  hold.
+- The SDC views are written from the SS session. Their reference registers
+  can differ from those that sign-off picks at FF.
+- The abstract obstructs M1 to M9 over the whole block apart from its pins,
+  so no chip signal can cross the block.

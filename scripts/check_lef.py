@@ -95,9 +95,10 @@ def die_boundary(gds_path, lyt_path):
 
 def read_pin_rules(doc_path):
     text = open(doc_path).read()
-    pin_range = re.search(r"every pin is on (M\d+) to (M\d+)", text)
-    signal_range = re.search(r"Signals use (M\d+) to (M\d+)", text)
-    supply = re.search(r"supply pins are its (M\d+) straps", text)
+    prose = " ".join(text.split())
+    pin_range = re.search(r"every pin is on (M\d+) to (M\d+)", prose)
+    signal_range = re.search(r"Signals use (M\d+) to (M\d+)", prose)
+    supply = re.search(r"supply pins are its (M\d+) straps", prose)
     table = re.search(r"\n2 Pins\n=+\n(.*?)\n3 ", text, re.S)
     if not (pin_range and signal_range and supply and table):
         raise SystemExit(f"{doc_path}: pin layers, signal layers, supply layer or pin table not found")
@@ -106,10 +107,11 @@ def read_pin_rules(doc_path):
     for line in table.group(1).splitlines():
         words = line.split(None, 1)
         if len(words) == 2 and words[0] in ("west", "east", "north", "south"):
+            layer = re.match(r"(M\d+)\s", words[1])
             for name in re.findall(r"``([^`]+)``", words[1]):
                 pattern = re.escape(name).replace(r"\*", ".*")
                 pattern = re.sub(r"\\\[\d+:\d+\\\]", r"\\[\\d+\\]", pattern)
-                edges.append((re.compile(pattern + r"$"), words[0]))
+                edges.append((re.compile(pattern + r"$"), words[0], layer.group(1) if layer else None))
     if not edges:
         raise SystemExit(f"{doc_path}: the pin table names no pins")
 
@@ -126,8 +128,8 @@ def read_pin_rules(doc_path):
 
 
 def expected_edge(rules, name):
-    found = [edge for pattern, edge in rules["edges"] if pattern.match(name)]
-    return found[0] if len(found) == 1 else None
+    found = [(edge, layer) for pattern, edge, layer in rules["edges"] if pattern.match(name)]
+    return found[0] if len(found) == 1 else (None, None)
 
 
 def touched_edge(box, width, height, tolerance):
@@ -194,7 +196,7 @@ def main():
                     failures.append(f"pin {name}: supply shape on {layer}, not {rules['supply_layer']}")
             continue
         counts["signal"] += 1
-        edge = expected_edge(rules, name)
+        edge, table_layer = expected_edge(rules, name)
         if edge is None:
             failures.append(f"pin {name}: not on exactly one edge of the pin table")
             continue
@@ -203,6 +205,8 @@ def main():
             if number not in rules["pin_layers"]:
                 failures.append(f"pin {name}: on {layer}, outside M{rules['pin_layers'].start} to M{rules['pin_layers'].stop - 1}")
                 continue
+            if table_layer and layer != table_layer:
+                failures.append(f"pin {name}: on {layer}, not {table_layer} as the pin table gives")
             direction = directions.get(layer)
             wanted = "HORIZONTAL" if edge in ("west", "east") else "VERTICAL"
             if direction != wanted:
