@@ -338,6 +338,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(APPROVED_LIST)
 
 -include tb/bench.mk model/model.mk
 -include scripts/checks.mk
+include formal/formal.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
