@@ -23,7 +23,7 @@ FORMAL_CUTS    = u_crc.remainder pattern_bad first_bad pattern_busy stamp_data
 CRC_LEMMAS    ?= formal/crc_context_props.sv
 
 # Engine budgets
-LEMMA_DEPTH ?= 20
+LEMMA_DEPTH ?= 24
 MITER_PDR_S ?= 420
 
 MITER_ENV = TMPDIR=/tmp MITER_TOP=$(FORMAL_UNIT) MITER_PARAMETERS=XBAR_BYTES=$(XBAR_BYTES) \
@@ -74,15 +74,19 @@ crc-miter: $(CRC_DIR)/rtl/.patched $(CRC_LEMMAS) formal/mutant_miter.py
 	    grep -E 'i/o =|asserted|proved|UNDECIDED|Reached timeout|No output asserted' abc.log
 	python3 formal/formal_verdict.py miter $(CRC_DIR)/miter/abc.log
 
+# Both steps run, one after the other, and the target fails if either did.
 prove-crc-mutant:
-	$(MAKE) --no-print-directory crc-lemmas
-	$(MAKE) --no-print-directory crc-miter
-	@echo "PASS $(CRC_NAME): equivalent to the design at the ports of $(FORMAL_UNIT)"
+	@failed=""; \
+	$(MAKE) --no-print-directory crc-lemmas || failed="$$failed crc-lemmas"; \
+	$(MAKE) --no-print-directory crc-miter || failed="$$failed crc-miter"; \
+	if [ -n "$$failed" ]; then echo "FAIL $(CRC_NAME): not proved, failed:$$failed"; exit 1; fi; \
+	echo "PASS $(CRC_NAME): equivalent to the design at the ports of $(FORMAL_UNIT)"
 
 # A mutant that is not equivalent must fail the miter with a difference.
 CRC_BAD_MUTANT ?= tests/cases/crc_direct_any_context.patch
 
 prove-crc-mutant-bad:
+	@mkdir -p $(FORMAL_DIR)
 	@if $(MAKE) --no-print-directory crc-miter CRC_MUTANT=$(CRC_BAD_MUTANT) \
 	        > $(FORMAL_DIR)/bad.log 2>&1; then \
 	    echo "FAIL $(CRC_BAD_MUTANT): the miter passed"; exit 1; \
