@@ -31,6 +31,22 @@ module crc_context_props (
     input logic tail_ctx,
     input logic active,
 
+    // Beats and positions
+    input logic        beat_valid,
+    input logic [8:0]  beat_index,
+    input logic        beat_first,
+    input logic        beat_last,
+    input logic [31:0] beat_keep,
+    input logic        main_issue,
+    input logic        slot_first,
+    input logic        slot_last,
+    input logic [4:0]  slot_phase,
+    input logic        main_first,
+    input logic        window_lost,
+    input logic [4:0]  distance,
+    input logic [4:0]  next_lane,
+    input logic [13:0] next_position,
+
     // Writes of the context 1 register
     input logic direct,
     input logic shifted,
@@ -59,6 +75,17 @@ module crc_context_props (
         assume (!scan_en);
     end
 
+    // Segments as the stream may carry them: full beats but the last, whose
+    // keep is contiguous from lane 0, and at most 9,216 bytes (288 beats).
+    // The input register holds the stream's beat of the cycle before.
+    always_comb begin
+        if (beat_valid) begin
+            assume (beat_last || beat_keep == '1);
+            assume (beat_keep[0] && (beat_keep & (beat_keep + 32'd1)) == '0);
+            assume (beat_last || beat_index < 9'd287);
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Context 1 written since reset
     // ------------------------------------------------------------------------
@@ -72,6 +99,45 @@ module crc_context_props (
             written <= 1'b1;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Beat index and phase of the window slot and of the main word
+    // ------------------------------------------------------------------------
+
+    logic       issued = 1'b0;
+    logic       loaded = 1'b0;
+    logic [8:0] slot_index;
+    logic [8:0] main_index;
+    logic [4:0] main_phase;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            loaded     <= 1'b0;
+            issued     <= 1'b0;
+            slot_index <= 9'd0;
+            main_index <= 9'd0;
+        end else begin
+            if (beat_valid) begin
+                loaded     <= 1'b1;
+                slot_index <= beat_index;
+            end
+            if (main_issue) begin
+                issued     <= 1'b1;
+                main_index <= slot_index;
+            end
+        end
+        if (main_issue) begin
+            main_phase <= slot_phase;
+        end
+    end
+
+    logic [13:0] slot_position;
+    logic [13:0] main_position;
+    logic [13:0] next_start;
+
+    assign slot_position = {slot_index, slot_phase};
+    assign main_position = {main_index, main_phase};
+    assign next_start    = {slot_index + 9'(distance), next_lane};
 
     // ------------------------------------------------------------------------
     // Properties
@@ -96,15 +162,44 @@ module crc_context_props (
                                           main_ctx == slot_ctx));
             alternate : assert (!(stage0_valid && expect_valid && expect_ctx == stage0_ctx));
 
-            // Read after write
-            active_slot : assert (!(active && slot_pending && !slot_start && slot_ctx != main_ctx));
+            // Beat indices
+            beat_bound : assert (beat_index < 9'd288);
+            slot_bound : assert (slot_index < 9'd288);
+            main_bound : assert (main_index < 9'd288);
+            first_index : assert (!(beat_first && beat_index != 9'd0));
+            slot_first_index : assert (!(slot_first && slot_index != 9'd0));
+            next_index : assert (!(!beat_first && beat_index != slot_index + 9'd1));
+            first_after_last : assert (!(loaded && beat_first != slot_last));
+
+            // Window slot and chunk tracking
+            empty_window : assert (!(!loaded && (slot_pending || slot_start || known || issued)));
+            slot_first_start : assert (!(slot_first && (!slot_start || slot_phase != 5'd0)));
+            start_not_lost : assert (!(slot_pending && slot_start && window_lost));
+            pending_start_unknown : assert (!(slot_pending && slot_start && known));
+            known_lost : assert (!(known && window_lost));
+            known_distance : assert (!(known && !window_lost && distance == 5'd0));
+            slot_context : assert (!(issued && !(slot_pending && slot_start) && slot_ctx != main_ctx));
+            active_issued : assert (!(active && !issued));
+
+            // Stamp positions against beat positions
+            known_position : assert (!(known && !window_lost && next_position != next_start));
+            slot_start_position : assert (!(slot_pending && slot_start && !slot_first &&
+                                            next_position != slot_position));
+            main_start_position : assert (!(main_valid && main_start && !main_first &&
+                                            next_position != main_position));
+
+            // Context 1 idle
             idle_active : assert (!(idle && active && main_ctx && !(main_valid && main_start)));
             idle_known : assert (!(idle && known && slot_ctx));
             idle_tail_pending : assert (!(idle && tail_pending && !slot_ctx));
             idle_tail : assert (!(idle && tail_valid && tail_ctx));
+
+            // Read after write
             read_after_write : assert (reads_context1 == 2'b00 || written);
 
+            // Reachability
             back_to_back : cover (stage0_valid && expect_valid);
+            context1_read : cover (reads_context1 != 2'b00);
         end
     end
 
@@ -133,6 +228,20 @@ bind chunk_datapath crc_context_props u_crc_context_props (
     .tail_valid       (tail_valid),
     .tail_ctx         (tail_ctx),
     .active           (u_stamp.active),
+    .beat_valid       (u_window.beat_valid),
+    .beat_index       (u_ingress.index_q),
+    .beat_first       (u_ingress.first_q),
+    .beat_last        (u_ingress.last_q),
+    .beat_keep        (u_ingress.keep_q),
+    .main_issue       (u_window.main_issue),
+    .slot_first       (u_window.low_first),
+    .slot_last        (u_window.low_last),
+    .slot_phase       (u_window.slot_phase),
+    .main_first       (main_seg_first),
+    .window_lost      (u_window.lost),
+    .distance         (u_window.distance),
+    .next_lane        (u_window.next_lane),
+    .next_position    (u_stamp.next_position),
     .direct           (u_crc.g_expected[1].direct),
     .shifted          (u_crc.g_expected[1].shifted),
     .record_valid     ({u_stamp.held[1].occurrence.valid, u_stamp.held[0].occurrence.valid}),

@@ -23,7 +23,7 @@ FORMAL_CUTS    = u_crc.remainder pattern_bad first_bad pattern_busy stamp_data
 CRC_LEMMAS    ?= formal/crc_context_props.sv
 
 # Engine budgets
-LEMMA_DEPTH ?= 24
+LEMMA_DEPTH ?= 10
 MITER_PDR_S ?= 420
 
 MITER_ENV = TMPDIR=/tmp MITER_TOP=$(FORMAL_UNIT) MITER_PARAMETERS=XBAR_BYTES=$(XBAR_BYTES) \

@@ -27,7 +27,7 @@ if step == "lemmas":
         if task not in tasks:
             sys.exit(f"FAIL lemmas: task {task} did not finish")
     if tasks["prove"] == "PASS" and tasks["cover"] == "PASS":
-        print("PASS lemmas: proved by k-induction, cover reached")
+        print("PASS lemmas: proved by k-induction, every cover reached")
         sys.exit(0)
     if tasks["prove"] == "UNKNOWN":
         sys.exit(f"FAIL lemmas: undecided, induction step fails on {', '.join(sorted(set(failed))) or 'an assertion'}")
