@@ -1,0 +1,196 @@
+====================================================
+Cairngorm-PV surviving CRC mutant: equivalence proof
+====================================================
+
+1 Mutant
+========
+
+The CRC-32C engine (``rtl/crc32c_engine.sv``) keeps one expected remainder
+per chunk context. The stamp CRC enters a three-stage pipeline that carries
+it through the trailing zero bytes of the last word, and a chunk without
+trailing zeros is written directly from stage 0. The enable of the context 1
+register is ``direct | shifted``, with::
+
+    direct  = stage0_valid & (stage0_shift == 5'd0) & (stage0_ctx == 1)
+    shifted = stage2_valid & (stage2_ctx == 1)
+
+The surviving mutant holds ``stage0_valid`` at 1 in ``direct`` of context 1
+only (line 312, ``tests/cases/crc_stage0_valid_stuck.patch``). It differs
+from the design only while stage 0 holds a shift of zero and context 1 with
+``stage0_valid`` low, in two ways:
+
+* A shifted write of context 1 is replaced by the stage 0 value. With reset
+  low this needs two context 1 requests in consecutive cycles.
+* The stage 0 value is written again. This changes the register only where
+  stage 0 was loaded without ``stage0_valid``: at power-up, and when a
+  request meets the first cycle of a reset.
+
+The alternation of contexts excludes the first case. The second case is
+left to the order of writes and reads: from a reset to the first write of
+context 1 the two registers may differ, so no context 1 compare may be read
+in that interval.
+
+2 Method
+========
+
+2.1 Scope and model
+-------------------
+
+The mutant changes only ``chunk_datapath``, and its outputs are the only path
+from the CRC engine to the rest of the block. The design and the mutant are
+therefore compared at the ports of ``chunk_datapath``, with its inputs free
+except for the assumptions of section 2.3. The rest of the block is the same
+in both and sees the same outputs, so equal outputs give equal ports of
+``payload_verifier``. Both copies are built for ``XBAR_BYTES = 32``, the
+built configuration.
+
+``formal/mutant_miter.py`` builds the models in Yosys. Its treatment of the
+design is given in the following table.
+
+==============  ==============================================================
+Step            Treatment
+==============  ==============================================================
+Clock gates     each gated flop gets ENA or SE of its gate as enable on
+                ``clk``; a flop on any other clock stops the build
+Cut points      ``u_crc.remainder``, ``pattern_bad``, ``first_bad``,
+                ``pattern_busy`` and ``stamp_data`` lose their drivers and
+                become inputs shared by both copies
+Start state     one arbitrary state for both copies, twin flops matched by
+                name
+x values        unreachable branches of full cases take the other input;
+                bits of variable part selects beyond their range are 0 in
+                both copies
+==============  ==============================================================
+
+A cut point gives both copies the same free value in every cycle, which
+allows more behaviour than the design has, so a proof with the cuts holds
+without them. The cuts remove the CRC tree, the pattern checker and the
+payload data from the model.
+
+2.2 Lemmas and miter
+--------------------
+
+The proof has two steps. The lemmas are properties of the design alone,
+bound into ``chunk_datapath`` by ``formal/crc_context_props.sv`` and proved
+together by k-induction. The miter compares the design with the mutant at
+the ports of ``chunk_datapath`` and assumes the lemmas in the design copy.
+Ghost registers of the property module follow the design: ``written`` (a
+context 1 write since reset), ``loaded`` and ``issued`` (a beat loaded, a
+word issued since reset), and the beat index and lane of the window slot and
+of the main word.
+
+The lemmas are listed in groups in the following table.
+
+==========================  ==================================================
+Group                       Statement
+==========================  ==================================================
+Alternation (2)             two requests in consecutive cycles have different
+                            contexts, and so have an issued start word and a
+                            pending start slot
+Beat indices (7)            indices stay below 288, a first beat has index 0,
+                            the input beat follows the window slot
+Window and tracking (8)     an empty window after reset, a first beat is a
+                            start at lane 0, a known next start is never lost
+                            or at distance 0, the slot context is that of the
+                            last issued word
+Positions (3)               the stamp checker's next chunk position equals
+                            the position that the window tracks, at a known
+                            next start, a pending start slot and a start word
+Context 1 idle (4)          without a context 1 request since reset no
+                            context 1 chunk is active, known or has a tail
+``read_after_write``        a record of context 1 that reads the compare
+                            (valid, kind CHUNK, not truncated) comes only
+                            after a write of the context 1 register since
+                            the last reset
+``spare_overflow``          the design's own assertion
+==========================  ==================================================
+
+Two covers show that the lemmas do not hold vacuously: two requests in
+consecutive cycles (``back_to_back``) and a context 1 compare read
+(``context1_read``).
+
+2.3 Assumptions
+---------------
+
+Every result holds under the following assumptions and no others.
+
+* ``rst`` is high in the first cycle. After that it is free, so resets may
+  come at any time.
+* ``scan_en`` is low in every cycle.
+* Segments keep the rules of the interface specification, section 4.1:
+  every beat but the last is full, the last beat's ``tkeep`` is contiguous
+  from lane 0 and not zero, and a segment has at most 9,216 bytes.
+
+Without the segment length the 14-bit chunk positions wrap. A chunk can
+then end two words after its start with a position that does not exceed the
+segment length, and the induction step of ``read_after_write`` fails.
+
+3 Commands
+==========
+
+The commands are given in the following table. Each writes its files under
+``build/formal/NAME``, where NAME is the patch file without its extension.
+
+==============================  ==============================================
+Command                         Result
+==============================  ==============================================
+``make prove-crc-mutant``       lemmas, then miter, for ``CRC_MUTANT`` (the
+                                surviving mutant by default); fails if either
+                                fails
+``make crc-lemmas``             lemmas by k-induction at ``LEMMA_DEPTH`` (10)
+                                and the covers
+``make crc-miter``              miter: signal correspondence, bounded search
+                                (24 cycles or 60 s), PDR for ``MITER_PDR_S``
+                                (420 s)
+``make prove-crc-mutant-bad``   the miter for
+                                ``tests/cases/crc_direct_any_context.patch``,
+                                which drops the context compare from
+                                ``direct``; passes only if the miter finds a
+                                difference
+==============================  ==============================================
+
+An undecided proof fails its step.
+
+4 Results
+=========
+
+The surviving mutant is equivalent to the design at the ports of
+``chunk_datapath``, and so at the ports of ``payload_verifier``, under the
+assumptions of section 2.3. ``make prove-crc-mutant`` passed in 74 s on
+three threads or fewer, with the figures in the following table.
+
+=====================  ======================  ===============================
+Step                   Engine                  Result
+=====================  ======================  ===============================
+Lemmas                 SymbiYosys, smtbmc      25 properties and
+                       with Yices, k-induction ``spare_overflow`` proved (base
+                       depth 10                case and induction step), 299
+                                               flops in their cone, 2 s
+Covers                 SymbiYosys, smtbmc      ``back_to_back`` reached in
+                       with Yices, depth 30    step 6, ``context1_read`` in
+                                               step 8, 2 s
+Miter, reduction       ABC ``scorr``           2,656 latches to 501
+Miter, bounded         ABC ``bmc3``            no difference in 24 cycles
+                                               after reset, 26.9 s
+Miter, proof           ABC ``pdr``             property proved, 14.8 s
+=====================  ======================  ===============================
+
+``make prove-crc-mutant-bad`` passed in 19 s: for
+``crc_direct_any_context.patch`` the bounded search found a difference at
+the ports in cycle 10 after reset (ABC writes the trace to ``cex.txt``), and
+the miter step failed as it must.
+
+The following were tried first and did not decide the mutant.
+
+* The equivalence checker of ``tools/`` (``tools/README.rst``, section 4):
+  with registers paired it ran out of budget, and with free registers after
+  reset it reported a difference in the first cycle from unreset event-queue
+  registers that the mutant cannot reach.
+* PDR on the miter without lemmas: undecided after 800 s. A bounded search
+  of that miter found no difference in 21 cycles after reset.
+* The lemmas without the position properties and the segment rules:
+  ``read_after_write`` was undecided, its induction step failing on
+  states whose chunk positions disagree with the beat count.
+
+The proof does not cover ``XBAR_BYTES = 16``, scan shifting, or segments
+that break the rules of the interface specification.

@@ -51,12 +51,13 @@ setup and +4.5 ps hold.
 
 - Two mutants survive: `crc32c_engine.sv:312` (a CRC stage valid stuck at 1)
   and `counter_bank.sv:298` (the read flag that delays a clear's sweep, stuck
-  at 0). The first is argued equivalent at the ports: it could only differ if
-  two CRC requests of one context came one cycle apart, and contexts
-  alternate at every chunk start. The second lets `s_axis_tready` and
+  at 0). The first is proved equivalent to the design at the block's ports by
+  `make prove-crc-mutant` (`doc/formal.rst`), with reset in the first cycle,
+  `scan_en` low and segments that keep the interface rules; the proof does
+  not cover `XBAR_BYTES = 16`. The second lets `s_axis_tready` and
   CONTROL.CLEAR return up to two cycles earlier after a clear, and the
   specification sets no cycle for either, so no test of the specification
-  can tell it apart. Both rest on reasoning and probes, not a proof.
+  can tell it apart. It rests on reasoning and probes, not a proof.
 - Three branches stay uncovered, and each was read: `axil_slave.sv` 135 and
   279 (the core acknowledges before the slave can issue again) and
   `core_registers.sv` 136 (ID and unmapped addresses are answered by the AXI
@@ -85,6 +86,7 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC under `build/views` |
 | `make bench` | the testbench runs on the RTL |
 | `make model` | the Murphi models (needs the `rumur` package; not in CI) |
+| `make prove-crc-mutant` | the equivalence proof of the surviving CRC mutant (Yosys, SymbiYosys, ABC; about 75 s); `make prove-crc-mutant-bad` shows it failing on a mutant that is not equivalent |
 
 `build/` is the build folder. Every stage is redone when the content of its
 inputs changes.
@@ -98,4 +100,5 @@ inputs changes.
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/integration.rst` | integration notes: pins, clocks and skew, port timing, resets, power, scan |
 | `doc/model_checking.rst` | the Murphi models |
+| `doc/formal.rst` | the equivalence proof of the surviving CRC mutant |
 | `runs/runs.rst` | the run table and a record of each run that decided something |
