@@ -156,8 +156,9 @@ An undecided proof fails its step.
 
 The surviving mutant is equivalent to the design at the ports of
 ``chunk_datapath``, and so at the ports of ``payload_verifier``, under the
-assumptions of section 2.3. ``make prove-crc-mutant`` passed in 74 s on
-three threads or fewer, with the figures in the following table.
+assumptions of section 2.3. ``make prove-crc-mutant`` passed in 58 s on
+three threads or fewer, from an empty build folder at the commit of this
+section, with the figures in the following table.
 
 =====================  ======================  ===============================
 Step                   Engine                  Result
@@ -165,17 +166,17 @@ Step                   Engine                  Result
 Lemmas                 SymbiYosys, smtbmc      25 properties and
                        with Yices, k-induction ``spare_overflow`` proved (base
                        depth 10                case and induction step), 299
-                                               flops in their cone, 2 s
+                                               flops in their cone, 1 s
 Covers                 SymbiYosys, smtbmc      ``back_to_back`` reached in
                        with Yices, depth 30    step 6, ``context1_read`` in
-                                               step 8, 2 s
+                                               step 8, 3 s
 Miter, reduction       ABC ``scorr``           2,656 latches to 501
 Miter, bounded         ABC ``bmc3``            no difference in 24 cycles
-                                               after reset, 26.9 s
-Miter, proof           ABC ``pdr``             property proved, 14.8 s
+                                               after reset, 16.7 s
+Miter, proof           ABC ``pdr``             property proved, 12.9 s
 =====================  ======================  ===============================
 
-``make prove-crc-mutant-bad`` passed in 19 s: for
+``make prove-crc-mutant-bad`` passed in 18 s: for
 ``crc_direct_any_context.patch`` the bounded search found a difference at
 the ports in cycle 10 after reset (ABC writes the trace to ``cex.txt``), and
 the miter step failed as it must.
