@@ -52,9 +52,9 @@ setup and +4.5 ps hold.
 - Two mutants survive: `crc32c_engine.sv:312` (a CRC stage valid stuck at 1)
   and `counter_bank.sv:298` (the read flag that delays a clear's sweep, stuck
   at 0). The first is proved equivalent to the design at the block's ports by
-  `make prove-crc-mutant` (`doc/formal.rst`), with reset in the first cycle,
-  `scan_en` low and segments that keep the interface rules; the proof does
-  not cover `XBAR_BYTES = 16`. The second lets `s_axis_tready` and
+  `make prove-crc-mutant` (`doc/formal.rst`), from a common state at the
+  first core reset, with `scan_en` low and segments that keep the interface
+  rules; the proof does not cover `XBAR_BYTES = 16`. The second lets `s_axis_tready` and
   CONTROL.CLEAR return up to two cycles earlier after a clear, and the
   specification sets no cycle for either, so no test of the specification
   can tell it apart. It rests on reasoning and probes, not a proof.
@@ -86,7 +86,7 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC under `build/views` |
 | `make bench` | the testbench runs on the RTL |
 | `make model` | the Murphi models (needs the `rumur` package; not in CI) |
-| `make prove-crc-mutant` | the equivalence proof of the surviving CRC mutant (Yosys, SymbiYosys, ABC; about 75 s); `make prove-crc-mutant-bad` shows it failing on a mutant that is not equivalent |
+| `make prove-crc-mutant` | the equivalence proof of the surviving CRC mutant (Yosys, SymbiYosys, ABC; about a minute); `make prove-crc-mutant-bad` shows it failing on a mutant that is not equivalent |
 
 `build/` is the build folder. Every stage is redone when the content of its
 inputs changes.
