@@ -117,9 +117,9 @@ Every result holds under the following assumptions and no others.
 * Both designs are in one common, arbitrary state in the first cycle, and
   ``rst`` (the core reset from the synchronizer) is high in it. After that
   ``rst`` is free, so resets may come at any time. The cycles before the
-  first core reset are not covered: there the mutant may already change the
-  context 1 register and, through it, records that the verdict builder
-  takes, as any register without a reset may differ at power-up.
+  first core reset are not covered, because there the mutant may already
+  change the context 1 register and, through it, the records that the
+  verdict builder takes.
 * ``scan_en`` is low in every cycle.
 * Segments keep the rules of the interface specification, section 4.1:
   every beat but the last is full, the last beat's ``tkeep`` is contiguous
