@@ -164,21 +164,21 @@ assumptions of section 2.3. ``make prove-crc-mutant`` passed in 58 s on
 three threads or fewer, from an empty build folder at the commit of this
 section, with the figures in the following table.
 
-=====================  ======================  ===============================
-Step                   Engine                  Result
-=====================  ======================  ===============================
-Lemmas                 SymbiYosys, smtbmc      25 properties and
-                       with Yices, k-induction ``spare_overflow`` proved (base
-                       depth 10                case and induction step), 299
-                                               flops in their cone, 1 s
-Covers                 SymbiYosys, smtbmc      ``back_to_back`` reached in
-                       with Yices, depth 30    step 6, ``context1_read`` in
-                                               step 8, 3 s
-Miter, reduction       ABC ``scorr``           2,656 latches to 501
-Miter, bounded         ABC ``bmc3``            no difference in 24 cycles
-                                               after reset, 16.7 s
-Miter, proof           ABC ``pdr``             property proved, 12.9 s
-=====================  ======================  ===============================
+=================  ===========================  ================================
+Step               Engine                       Result
+=================  ===========================  ================================
+Lemmas             SymbiYosys, smtbmc with      25 properties and
+                   Yices, k-induction at        ``spare_overflow`` proved (base
+                   depth 10                     case and induction step), 299
+                                                flops in their cone, 1 s
+Covers             SymbiYosys, smtbmc with      ``back_to_back`` reached in step
+                   Yices, depth 30              6, ``context1_read`` in step 8,
+                                                3 s
+Miter, reduction   ABC ``scorr``                2,656 latches to 501
+Miter, bounded     ABC ``bmc3``                 no difference in 24 cycles after
+                                                reset, 16.7 s
+Miter, proof       ABC ``pdr``                  property proved, 12.9 s
+=================  ===========================  ================================
 
 ``make prove-crc-mutant-bad`` passed in 18 s: for
 ``crc_direct_any_context.patch`` the bounded search found a difference at
