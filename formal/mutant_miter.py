@@ -1,6 +1,6 @@
 # ============================================================================
 # mutant_miter.py
-# Miter of a unit against its mutant, as AIGER
+# Unit with its lemmas, or miter against a mutant
 # ============================================================================
 #
 # Run as: yosys -y formal/mutant_miter.py, with the settings in the
@@ -200,7 +200,7 @@ def write_model():
 
 
 # ----------------------------------------------------------------------------
-# Design alone, with its own properties
+# Design alone with its lemmas, as RTLIL for SymbiYosys
 # ----------------------------------------------------------------------------
 
 if not mutant_files:
@@ -211,11 +211,10 @@ if not mutant_files:
     run("check -assert")
     run("stat")
     run(f"write_rtlil {out_prefix}.il")
-    write_model()
     sys.exit(0)
 
 # ----------------------------------------------------------------------------
-# Miter
+# Miter, as AIGER for ABC
 # ----------------------------------------------------------------------------
 
 # Properties bound into the design copy are lemmas proved on the design
