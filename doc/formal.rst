@@ -176,11 +176,11 @@ Covers             SymbiYosys, smtbmc with      ``back_to_back`` reached in step
                                                 3 s
 Miter, reduction   ABC ``scorr``                2,656 latches to 501
 Miter, bounded     ABC ``bmc3``                 no difference in 24 cycles after
-                                                reset, 16.7 s
-Miter, proof       ABC ``pdr``                  property proved, 12.9 s
+                                                reset, 18.3 s
+Miter, proof       ABC ``pdr``                  property proved, 13.3 s
 =================  ===========================  ================================
 
-``make prove-crc-mutant-bad`` passed in 18 s: for
+``make prove-crc-mutant-bad`` passed in 19 s: for
 ``crc_direct_any_context.patch`` the bounded search found a difference at
 the ports in cycle 10 after reset (ABC writes the trace to ``cex.txt``), and
 the miter step failed as it must.
