@@ -161,8 +161,8 @@ An undecided proof fails its step.
 The surviving mutant is equivalent to the design at the ports of
 ``chunk_datapath``, and so at the ports of ``payload_verifier``, under the
 assumptions of section 2.3. ``make prove-crc-mutant`` passed in 58 s on
-three threads or fewer, from an empty build folder at the commit of this
-section, with the figures in the following table.
+three threads or fewer, at commit 38b9b65 with its output folders removed
+first, with the figures in the following table.
 
 =================  ===========================  ================================
 Step               Engine                       Result
