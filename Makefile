@@ -434,6 +434,7 @@ SIGNOFF_STEPS = \
     "equivalence:$(MAKE) --no-print-directory equivalence" \
     "scan-sim:$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)" \
     "xcheck:$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)" \
+    "prove-crc-mutant:$(MAKE) --no-print-directory prove-crc-mutant" \
     "margins:$(MAKE) --no-print-directory margins"
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(APPROVED_LIST)

@@ -26,6 +26,9 @@ step() {
 # Function checks on the sources
 step function signoff run signoff/payload_verifier.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
+# Equivalence proof of the surviving CRC mutant
+step formal make prove-crc-mutant
+
 # Flow through placement, with its own checks
 step place make place
 step cells make check-cells

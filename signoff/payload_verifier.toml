@@ -195,6 +195,12 @@ build   = "bash tests/faults/eco_router_marker.sh"
 command = "python3 scripts/eco_trial_check.py build/orfs/logs/asap7/payload_verifier/eco_trial/5_4_plant.log build/orfs/logs/asap7/payload_verifier/eco_trial/5_4_eco.log build/orfs/reports/asap7/payload_verifier/eco_trial/5_4_eco_drc.rpt"
 says    = "eco_trial: FAIL, router markers left"
 
+[[fault]]
+name    = "crc_proof_bad_mutant"
+build   = "cp tests/cases/crc_direct_any_context.patch tests/cases/crc_stage0_valid_stuck.patch"
+command = "make prove-crc-mutant"
+says    = "difference at the ports"
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
