@@ -58,7 +58,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=boundaries", "+test=long", "+test=ordering", "+test=corruption",
-                 "+test=framing", "+test=backpressure", "+test=resets", "+test=registers", "+test=model_cases"]
+                 "+test=framing", "+test=backpressure", "+test=resets", "+test=registers", "+test=model_cases",
+                 "+test=full_queues", "+test=clear_time"]
   },
 
   "spec": "doc/interface.rst",

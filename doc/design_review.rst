@@ -55,7 +55,7 @@ run that covers it.
      - medium
      - The counter write-back register keeps gathering a repeating
        connection's increments and answers its reads (plan section 6).
-     - ``backpressure``, Murphi pipeline model
+     - ``backpressure``, ``full_queues``, Murphi pipeline model
    * - DR-6 segments shorter than 64 bytes
      - One-beat segments every cycle, all in bank 0, needed two counter port
        cycles per cycle and a state update with no position.

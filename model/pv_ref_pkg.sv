@@ -19,6 +19,7 @@ package pv_ref_pkg;
     localparam int          QUEUE_DEPTH  = 128;
     localparam int          LATENCY_MAX  = 16;
     localparam int          SWEEP_CYCLES = 256;
+    localparam int          CLEAR_LIMIT  = 322;
 
     localparam logic [2:0]  CLASS_IN_ORDER  = 3'd0;
     localparam logic [2:0]  CLASS_GAP       = 3'd1;

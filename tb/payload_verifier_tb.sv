@@ -236,6 +236,12 @@ module payload_verifier_tb;
     bit             keep_pairs                    = 0;
     record_match    record_pairs[$];
 
+    // Acceptance edges of beats and records
+    longint         last_beat_edge   = -1;
+    longint         last_appear_edge = -1;
+    bit             log_beats        = 0;
+    longint         beat_log[$];
+
     // Monitor view of the segment in progress
     logic [7:0]     beat_bytes[$];
     longint         beat_edges[$];
@@ -401,6 +407,9 @@ module payload_verifier_tb;
         if (!s_axis_tvalid || !s_axis_tready)
             return;
         accepted_beats += measure_rate;
+        last_beat_edge = cycle + 1;
+        if (log_beats)
+            beat_log.push_back(cycle + 1);
         if (partial_beats == 0) begin
             first_tuser = s_axis_tuser;
             if (clear_state == CLEAR_PENDING) begin
@@ -444,6 +453,7 @@ module payload_verifier_tb;
                 actual.appear_edge   = appear_edge;
                 actual.transfer_edge = cycle + 1;
                 actual.ready_low_before = ready_low_before;
+                last_appear_edge     = appear_edge;
                 actual_queue.push_back(actual);
                 presenting_record = 0;
                 compare_records();
@@ -569,6 +579,7 @@ module payload_verifier_tb;
             if (partial_beats > 0)
                 fail("11", "clear taken inside a segment");
             clears[clears.size() - 1].taken_edge = tready_low_since;
+            clears[clears.size() - 1].last_beat  = last_beat_edge;
             clear_state = CLEAR_RUNNING;
             begin
                 pending_segment marker = new();
@@ -2623,6 +2634,224 @@ module payload_verifier_tb;
         axi_read(ADDR_SEGMENTS, data, response);
     endtask
 
+    // Event queue stop: 64-byte segments, one record each, with evt_ready
+    // low. Two records wait in the output buffer and the stop is taken at 96
+    // stored records. The stop and s_axis_tready are both registered, so a
+    // beat can still be taken two edges after the 98th record would have
+    // reached evt_valid on an empty queue.
+    task automatic test_event_stop();
+        connection_stream stream = stream_of(60);
+        int               latency;
+        longint           limit;
+        int               low_run = 0;
+
+        send_and_wait(next_segment(stream, 1));
+        cycles(40);
+
+        // Latency of one record on an empty queue
+        log_beats = 1;
+        beat_log.delete();
+        send(build_segment(stream, stream.next, '{64}));
+        stream.next += 64;
+        drain(20);
+        latency = int'(last_appear_edge - beat_log[beat_log.size() - 1]);
+
+        // Back-to-back segments into a stalled event port
+        beat_log.delete();
+        ready_mode = READY_LOW;
+        cycles(2);
+        for (int i = 0; i < 140; i++) begin
+            send(build_segment(stream, stream.next, '{64}));
+            stream.next += 64;
+        end
+        while (low_run < 200) begin
+            @(posedge clk);
+            low_run = (s_axis_tready === 1'b1) ? 0 : low_run + 1;
+        end
+        log_beats = 0;
+        if (beat_log.size() < 2 * 98) begin
+            fail("10", $sformatf("event queue stopped the input after %0d beats, before 98 records", beat_log.size()));
+        end else begin
+            limit = beat_log[2 * 98 - 1] + latency + 2;
+            $display("BENCH event queue stop after %0d beats, limit edge %0d", beat_log.size(), limit);
+            if (beat_log[beat_log.size() - 1] > limit)
+                fail("10", $sformatf("last beat before the event queue stop at edge %0d, limit %0d (%0d beats)",
+                                     beat_log[beat_log.size() - 1], limit, beat_log.size()));
+        end
+        ready_mode = READY_HIGH;
+        drain();
+    endtask
+
+    // Counter reads against an update queue kept full by errors on four
+    // connections of one bank. Every read must complete while the updates
+    // go on.
+    task automatic test_read_progress();
+        int     connection_list[$] = '{8, 12, 16, 20};
+        int     read_list[$]       = '{8, 12, 16, 20, 24, 9, 700};
+        bit     traffic_running    = 1;
+        int     reads_done         = 0;
+
+        foreach (connection_list[c])
+            send(next_segment(stream_of(connection_list[c]), 1));
+        drain();
+
+        fork
+            begin
+                for (int i = 0; i < 1600; i++) begin
+                    connection_stream stream = stream_of(connection_list[i % 4]);
+                    stream_item item = build_segment(stream, stream.next, '{64});
+                    stream.next += 64;
+                    flip_byte(item, 20 + i % 40, 8'h01);
+                    send(item);
+                    keep_fed(4);
+                end
+                wait_stream();
+                traffic_running = 0;
+            end
+            begin
+                longint start = cycle;
+                while (traffic_running && cycle - start < 1500) begin
+                    logic [31:0] data;
+                    logic [1:0]  response;
+                    int          connection = read_list[reads_done % read_list.size()];
+                    axi_read(ADDR_COUNT + 8 * connection + 4 * (reads_done % 2), data, response);
+                    if (!traffic_running)
+                        fail("8/12", $sformatf("counter read of connection %0d held off until the updates stopped",
+                                               connection));
+                    reads_done++;
+                end
+            end
+        join
+        if (reads_done < 10)
+            fail("8/12", $sformatf("only %0d counter reads completed under sustained updates", reads_done));
+        $display("BENCH %0d counter reads completed under sustained updates", reads_done);
+        drain();
+    endtask
+
+    task automatic test_full_queues();
+        test_event_stop();
+        test_read_progress();
+    endtask
+
+    // Clear time: from the later of the CLEAR write's response and the last
+    // beat before the clear, to CLEAR reading 0 and s_axis_tready high
+    int     clear_cycles_max = 0;
+    bit     control_polling  = 0;
+
+    task automatic poll_control();
+        logic [31:0] data;
+        logic [1:0]  response;
+        while (control_polling)
+            axi_read(ADDR_CONTROL, data, response);
+    endtask
+
+    task automatic timed_clear(string name, int read_connection = -1, int read_delay = 0);
+        logic [31:0] data;
+        logic [1:0]  response;
+        clear_event  event_now;
+        int          clears_before = clears.size();
+        int          reads_before  = finished_reads.size();
+        longint      start;
+        longint      elapsed;
+
+        control_polling = 1;
+        if (read_connection >= 0) begin
+            fork
+                axi_read(ADDR_COUNT + 8 * read_connection, data, response, 0, read_delay);
+            join_none
+        end
+        axi_write(ADDR_CONTROL, 32'h1, 4'h1, response);
+        if (clears.size() != clears_before + 1 || response !== RESP_OKAY) begin
+            fail("11", {name, ": CLEAR write not taken"});
+            control_polling = 0;
+            return;
+        end
+        event_now = clears[clears.size() - 1];
+        fork
+            poll_control();
+        join_none
+        start = cycle;
+        while (event_now.end_edge < 0 && cycle - start < 4000)
+            @(posedge clk);
+        cycles(12);
+        control_polling = 0;
+        cycles(12);
+        if (event_now.end_edge < 0) begin
+            fail("11", {name, ": clear did not end"});
+            return;
+        end
+
+        start   = event_now.response_edge > event_now.last_beat ? event_now.response_edge : event_now.last_beat;
+        elapsed = event_now.end_edge - start;
+        if (elapsed > clear_cycles_max)
+            clear_cycles_max = int'(elapsed);
+        if (verbose)
+            $display("BENCH clear %s: response %0d, last beat %0d, tready %0d, %0d cycles", name,
+                     event_now.response_edge, event_now.last_beat, event_now.end_edge, elapsed);
+        if (elapsed > CLEAR_LIMIT)
+            fail("11", $sformatf("%s: s_axis_tready high %0d cycles after the clear's start point, limit %0d", name,
+                                 elapsed, CLEAR_LIMIT));
+        for (int i = reads_before; i < finished_reads.size(); i++) begin
+            axi_request request = finished_reads[i];
+            if ((request.address & 16'hFFFC) != ADDR_CONTROL || request.dropped || request.response != RESP_OKAY)
+                continue;
+            if (request.read_data[0] && request.address_edge >= start + CLEAR_LIMIT)
+                fail("11", $sformatf("%s: CONTROL.CLEAR reads 1 with AR %0d cycles after the clear's start point",
+                                     name, request.address_edge - start));
+        end
+    endtask
+
+    task automatic test_clear_time();
+        int connection_list[$] = '{8, 12, 16, 20};
+        foreach (connection_list[c])
+            send(next_segment(stream_of(connection_list[c]), 1));
+        drain();
+
+        // Idle stream, then a counter read in flight at each offset
+        timed_clear("idle");
+        for (int delay = 0; delay < 8; delay++)
+            timed_clear($sformatf("read %0d", delay), connection_list[delay % 4], delay);
+
+        // Update queue full from errors on four connections of one bank
+        for (int round = 0; round < 6; round++) begin
+            fork
+                for (int i = 0; i < 300; i++) begin
+                    connection_stream stream = stream_of(connection_list[i % 4]);
+                    stream_item item = build_segment(stream, stream.next, '{64});
+                    stream.next += 64;
+                    flip_byte(item, 20 + i % 40, 8'h01);
+                    send(item);
+                    keep_fed(4);
+                end
+                begin
+                    cycles(200 + 7 * round);
+                    timed_clear($sformatf("updates %0d", round), round % 2 ? 9 : -1, round);
+                end
+            join
+            drain();
+        end
+
+        // A long segment with idle beats, cleared in its middle
+        begin
+            connection_stream stream = stream_of(301);
+            stream_item       item;
+            send(next_segment(stream, 1));
+            drain();
+            item = build_segment(stream, stream.next, '{512, 512, 512, 512, 512, 512, 512, 512, 512, 512});
+            stream.next += item.data.size();
+            random_gaps(item, 30, 4);
+            fork
+                send(item);
+                begin
+                    cycles(60);
+                    timed_clear("long segment");
+                end
+            join
+            drain();
+        end
+        $display("BENCH longest clear %0d cycles, limit %0d", clear_cycles_max, CLEAR_LIMIT);
+    endtask
+
     // ------------------------------------------------------------------------
     // Model case replay
     // ------------------------------------------------------------------------
@@ -3196,6 +3425,8 @@ module payload_verifier_tb;
             "resets":       test_resets();
             "registers":    test_registers();
             "model_cases":  test_model_cases();
+            "full_queues":  test_full_queues();
+            "clear_time":   test_clear_time();
             default:        fail("bench", {"unknown test ", test_name});
         endcase
         drain();

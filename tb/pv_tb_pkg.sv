@@ -100,6 +100,7 @@ package pv_tb_pkg;
         longint request_edge  = 0;
         longint response_edge = -1;
         longint taken_edge    = -1;
+        longint last_beat     = -1;
         longint end_edge      = -1;
         bit     optional      = 0;
         longint dropped_edge  = -1;
