@@ -468,6 +468,31 @@ been completed, sweeps, and raises ``s_axis_tready`` again. Every record of a
 segment accepted before the clear is delivered. A CLEAR written while a clear
 is running is ignored.
 
+The clear ends at most 322 ``clk`` cycles after the later of the CLEAR write's
+B handshake and the acceptance of the last beat before the clear is taken.
+CONTROL.CLEAR then reads 0, and ``s_axis_tready`` is high again unless the
+event queue holds it low. A read of CONTROL whose AR handshake comes at or
+after that edge returns 0, and its response is valid two ``axil_clk`` cycles
+after the AR handshake. The bound is made up as the following table shows.
+
+=================================================================  ==============
+Step                                                               ``clk`` cycles
+=================================================================  ==============
+last beat to its segment's update in the counter queue             14
+update in progress, then 16 queued updates of 3 cycles each        50
+sweep start                                                        1
+sweep                                                              256
+``s_axis_tready`` register                                         1
+total                                                              322
+=================================================================  ==============
+
+With no segment to finish, the clear ends within 260 cycles of the B
+handshake. The write reaches the ``clk`` domain 3 cycles before that
+handshake, the input is given 5 cycles to stop, the sweep takes 256 and the
+ready register 1. A counter read accepted before the CLEAR write can still be in flight and hold
+the sweep back by 1 cycle. Only one read is outstanding at a time, and no
+counter read starts once the clear is pending.
+
 12 Requests that meet
 =====================
 
