@@ -1748,6 +1748,19 @@ module payload_verifier_tb;
                 stream.next = position + ($urandom_range(1) ? 64 : 0);
             keep_fed(4);
         end
+
+        // One idle cycle between them, so that each read meets the last
+        // segment's state write still waiting for its bank
+        stream = stream_of(10);
+        send(next_segment(stream, 1));
+        wait_stream();
+        for (int i = 0; i < 100; i++) begin
+            stream_item item = build_segment(stream, stream.next, '{64});
+            item.gaps[0] = (i % 8 == 7) ? 2 : 1;
+            send(item);
+            stream.next += 64;
+            keep_fed(4);
+        end
         wait_stream();
         expect_full_rate = 0;
 
