@@ -132,3 +132,49 @@ names = [
     "s_axil_wstrb[3]",
 ]
 reason = "the register map ignores byte address bits 1:0, and CONTROL, the only writable register, takes bit 0 under wstrb[0] alone"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Hazards of the design review, each put back by a patch in tests/faults.
+# The bench builds from the patched RTL, so no build command is needed.
+[[fault]]
+name  = "state_bypass"
+patch = "tests/faults/state_bypass.patch"
+fails = "bench:test=ordering"
+
+[[fault]]
+name  = "held_bypass"
+patch = "tests/faults/held_bypass.patch"
+fails = "bench:test=ordering"
+
+[[fault]]
+name  = "crc_tail"
+patch = "tests/faults/crc_tail.patch"
+fails = "bench:test=boundaries"
+
+[[fault]]
+name  = "first_base"
+patch = "tests/faults/first_base.patch"
+fails = "bench:test=corruption"
+
+[[fault]]
+name  = "no_resync"
+patch = "tests/faults/no_resync.patch"
+fails = "bench:test=resets"
+
+[[fault]]
+name  = "queue_late"
+patch = "tests/faults/queue_late.patch"
+fails = "bench:test=full_queues"
+
+[[fault]]
+name  = "ready_reg"
+patch = "tests/faults/ready_reg.patch"
+fails = "bench:test=backpressure"
+
+[[fault]]
+name  = "starved_read"
+patch = "tests/faults/starved_read.patch"
+fails = "bench:test=full_queues"
