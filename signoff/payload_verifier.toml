@@ -142,39 +142,39 @@ reason = "the register map ignores byte address bits 1:0, and CONTROL, the only 
 [[fault]]
 name  = "state_bypass"
 patch = "tests/faults/state_bypass.patch"
-fails = "bench:test=ordering"
+fails = "bench:run/test=ordering"
 
 [[fault]]
 name  = "held_bypass"
 patch = "tests/faults/held_bypass.patch"
-fails = "bench:test=ordering"
+fails = "bench:run/test=ordering"
 
 [[fault]]
 name  = "crc_tail"
 patch = "tests/faults/crc_tail.patch"
-fails = "bench:test=boundaries"
+fails = "bench:run/test=boundaries"
 
 [[fault]]
 name  = "first_base"
 patch = "tests/faults/first_base.patch"
-fails = "bench:test=corruption"
+fails = "bench:run/test=corruption"
 
 [[fault]]
 name  = "no_resync"
 patch = "tests/faults/no_resync.patch"
-fails = "bench:test=resets"
+fails = "bench:run/test=resets"
 
 [[fault]]
 name  = "queue_late"
 patch = "tests/faults/queue_late.patch"
-fails = "bench:test=full_queues"
+fails = "bench:run/test=full_queues"
 
 [[fault]]
 name  = "ready_reg"
 patch = "tests/faults/ready_reg.patch"
-fails = "bench:test=backpressure"
+fails = "bench:run/test=backpressure"
 
 [[fault]]
 name  = "starved_read"
 patch = "tests/faults/starved_read.patch"
-fails = "bench:test=full_queues"
+fails = "bench:run/test=full_queues"
