@@ -139,25 +139,26 @@ reason = "the register map ignores byte address bits 1:0, and CONTROL, the only 
 
 # Hazards of the design review, each put back by a patch in tests/faults.
 # The bench builds from the patched RTL, so no build command is needed.
+# Each names the first run, in the bench's order, that the patch fails.
 [[fault]]
 name  = "state_bypass"
 patch = "tests/faults/state_bypass.patch"
-fails = "bench:run/test=ordering"
+fails = "bench:run/test=workload"
 
 [[fault]]
 name  = "held_bypass"
 patch = "tests/faults/held_bypass.patch"
-fails = "bench:run/test=ordering"
+fails = "bench:run/test=boundaries"
 
 [[fault]]
 name  = "crc_tail"
 patch = "tests/faults/crc_tail.patch"
-fails = "bench:run/test=boundaries"
+fails = "bench:run/test=workload"
 
 [[fault]]
 name  = "first_base"
 patch = "tests/faults/first_base.patch"
-fails = "bench:run/test=corruption"
+fails = "bench:run/test=workload"
 
 [[fault]]
 name  = "no_resync"
