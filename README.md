@@ -54,9 +54,10 @@ setup and +4.5 ps hold.
   at 0). The first is argued equivalent at the ports: it could only differ if
   two CRC requests of one context came one cycle apart, and contexts
   alternate at every chunk start. The second lets `s_axis_tready` and
-  CONTROL.CLEAR return up to two cycles earlier after a clear, and the
-  specification sets no cycle for either, so no test of the specification
-  can tell it apart. Both rest on reasoning and probes, not a proof.
+  CONTROL.CLEAR return up to two cycles earlier after a clear. The
+  specification bounds the clear from above only (322 cycles, section 11,
+  checked by the bench run `clear_time`), which an earlier end also meets,
+  so no test of the specification can tell it apart. Both rest on reasoning and probes, not a proof.
 - Three branches stay uncovered, and each was read: `axil_slave.sv` 135 and
   279 (the core acknowledges before the slave can issue again) and
   `core_registers.sv` 136 (ID and unmapped addresses are answered by the AXI
