@@ -54,10 +54,12 @@ setup and +4.5 ps hold.
   at 0). The first is proved equivalent to the design at the block's ports by
   `make prove-crc-mutant` (`doc/formal.rst`), from a common state at the
   first core reset, with `scan_en` low and segments that keep the interface
-  rules; the proof does not cover `XBAR_BYTES = 16`. The second lets `s_axis_tready` and
-  CONTROL.CLEAR return up to two cycles earlier after a clear, and the
-  specification sets no cycle for either, so no test of the specification
-  can tell it apart. It rests on reasoning and probes, not a proof.
+  rules; the proof does not cover `XBAR_BYTES = 16`. The second lets
+  `s_axis_tready` and CONTROL.CLEAR return up to two cycles earlier after a
+  clear. The specification bounds the clear from above only (322 cycles,
+  section 11, checked by the bench run `clear_time`), which an earlier end
+  also meets, so no test of the specification can tell it apart. It rests on
+  reasoning and probes, not a proof.
 - Three branches stay uncovered, and each was read: `axil_slave.sv` 135 and
   279 (the core acknowledges before the slave can issue again) and
   `core_registers.sv` 136 (ID and unmapped addresses are answered by the AXI
