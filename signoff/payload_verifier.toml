@@ -180,6 +180,7 @@ name  = "starved_read"
 patch = "tests/faults/starved_read.patch"
 fails = "bench:run/test=full_queues"
 
+# ----------------------------------------------------------------------------
 # Own-check faults
 # ----------------------------------------------------------------------------
 
