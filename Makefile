@@ -437,7 +437,9 @@ SIGNOFF_STEPS = \
     "prove-crc-mutant:$(MAKE) --no-print-directory prove-crc-mutant" \
     "margins:$(MAKE) --no-print-directory margins"
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(APPROVED_LIST)
+# The floorplan and placed DEFs come first too, since a planted fault of
+# sign-off runs the floorplan check on them.
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(APPROVED_LIST) $(FLOORPLAN_DEF) $(PLACE_DEF)
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    name=$${step%%:*}; \

@@ -246,7 +246,7 @@ says    = "eco_trial: FAIL, router markers left"
 name    = "crc_proof_bad_mutant"
 build   = "cp tests/cases/crc_direct_any_context.patch tests/cases/crc_stage0_valid_stuck.patch"
 command = "make prove-crc-mutant"
-says    = "difference at the ports"
+says    = "FAIL miter: difference at the ports"
 
 # ----------------------------------------------------------------------------
 # Hand-off views
