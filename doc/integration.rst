@@ -11,8 +11,8 @@ as it is wide. Signals use M1 to M7 and every pin is on M4 to M7 at the edge
 given below. M8 and M9 carry only power, and the block's supply pins are its
 M9 straps (``VDD`` and ``VSS``). Chip integration takes the block from the
 views of section 8 alone. Every figure in these notes comes from sign-off's
-run on the released layout, named in the README, and the figures that rest
-on the SRAMs' typical-only views are estimates (section 9).
+run 10 on the released layout (``runs/10_release.rst``), and the figures that
+rest on the SRAMs' typical-only views are estimates (section 9).
 
 2 Pins
 ======

@@ -26,6 +26,7 @@ Run  Stage reached        WNS        TNS    Hold WNS   Overflow  DRC    Area    
 07   GDS, whole sign-off  +35.5 ps   0      +4.6 ps    0         0      14,741 um2  50%
 08   margins baseline     +35.5 ps   0      +4.6 ps    --        --     --          --
 09   hand-off views       --         --     --         --        --     --          --
+10   GDS, release         +35.5 ps   0      +4.6 ps    0         0      14,741 um2  50%
 ===  ===================  =========  =====  =========  ========  =====  ==========  ===========
 
 Run 01 is the flow through placement with ideal clocks, before any hold
@@ -40,4 +41,6 @@ own check, the ECO trial included, in 66 minutes. Run 08 changes nothing
 and records the margins of that layout: the endpoints near their limits and
 where the 3,061 hold buffers sit. Run 09 leaves the final layout as it is
 and rebuilds the hand-off views from sign-off's extraction, with checks of
-the abstract and the timing models.
+the abstract and the timing models. Run 10 is ``make signoff`` in a fresh clone beside the locked
+limits, with the planted faults, the outline goal and the committed views
+judged, and the release run of version 1.0.

@@ -13,57 +13,75 @@ with about 35,900 placed cells and ten SRAM macros.
 
 ## Status
 
-The block is **signed off at commit `6e5694f`**: `make signoff` in a fresh
-clone of that commit, with an empty home folder, rebuilt every stage from
-synthesis in 66 minutes, ended with SIGNOFF PASS (28 checks passed, the
-`record` band included), and passed every one of the project's own checks
-(run 07 in `runs/runs.rst`; the layout is that of run 06,
-`runs/06_clock_macros_eco.rst`, which the build repeats exactly). Later
-commits changed documents only. The RTL is frozen at commit `e358180` (see
-`doc/plan.rst`, section 13).
+The block is **signed off at commit `a1b8787`**, the candidate for release
+1.0: `make signoff` in a fresh clone of that commit beside the locked limits,
+with an empty home folder, rebuilt every stage and ended with SIGNOFF PASS
+(31 checks passed, with the 20 planted faults, the outline goal, the
+committed views and the record judged), and its own checks passed (run 10,
+`runs/10_release.rst`). The release bars (`signoff run --release`) were
+started in the same clone but stopped unfinished, so release 1.0 is not yet
+declared. Later commits change documents only.
 
 The following table gives the targets of the requirements against the
-measured results, all from run 07.
+measured results, all from run 10.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS | 1.0 GHz | sign-off `sdc`, `corners` |
 | Setup, SS with 5% OCV, both modes | >= 0 | +35.5 ps (func); +4.49 ns (shift) | sign-off `slack` |
 | Hold, SS and FF, both modes | >= 0 | +4.6 ps (FF); +19.8 ps (SS) | sign-off `slack` |
+| Die area (outline goal) | <= 31,500 um2 | 31,423 um2 (145.476 x 216.000 um) | sign-off `goals`, `placement` |
 | Instances outside the approved list | 0 | 0 | `scripts/check_cells.tcl` on the final DEF |
 | SLVT share of instances | <= 25% | 4.1% | `scripts/slvt_share.tcl` on the final DEF |
 | Throughput | 256 Gb/s | 256 Gb/s | bench `FIGURE throughput_gbps` |
 | Back-to-back segments of one connection | no stall | no stall | bench runs `ordering`, `workload`, `model_cases` |
-| Verdict latency, uncontended | <= 16 cycles | 9 cycles | bench `FIGURE verdict_latency_cycles` |
+| Verdict latency, uncontended | <= 16 cycles | 9 cycles (10 at most) | bench `FIGURE verdict_latency_cycles` |
 | Static IR drop per rail | <= 2% | 1.46% VDD, 1.68% VSS (estimate, typical-only SRAM models) | sign-off `ir` |
+| Power at 1.0 GHz on the workload | | 60.1 mW, 48.4 mW of it in SRAMs (estimate) | sign-off `power` |
 | DRC, LVS, routing | clean | clean | sign-off `drc`, `lvs`, `routing` |
 | Synthesized cells | <= 1.5 x 92,000 | 29,830 | sign-off `size` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
 | Coverage, lines and branches | 90% | 99.78%, 99.10% | sign-off `coverage` |
+| Planted faults caught | all | 20 of 20 | sign-off `faults` (`runs/10_release.rst`) |
+| Committed views equal to a rebuild | all | 5 of 5 | sign-off `rebuilt` |
 | Clock skew, SRAM clock offset (own bounds 60 ps, 40 ps) | | 27.7 ps, 9.1 ps at SS | `scripts/clock_report.tcl` |
+| Timing models against flat timing (own bound 10 ps) | | 7.1 ps at SS, 5.3 ps at FF | `scripts/check_model.py` |
 
-`signoff/pending` is empty. In the same run, `make eco-trial` ran the ECO
-stage's repair branch on a copy of the layout with a 36.9 ps setup miss and a
-5.1 ps hold miss planted, and sign-off timed the repaired copy at +3.6 ps
-setup and +4.5 ps hold.
+`signoff/pending` is empty. Run 08 (`runs/08_margins.rst`) records the
+margins of this layout: no endpoint within 20 ps of setup at SS, 49 within
+10 ps of hold at FF, and 3,061 hold buffers, two fifths of them on scan
+paths.
 
 ## Open
 
-- Two mutants survive: `crc32c_engine.sv:312` (a CRC stage valid stuck at 1)
-  and `counter_bank.sv:298` (the read flag that delays a clear's sweep, stuck
-  at 0). The first is proved equivalent to the design at the block's ports by
-  `make prove-crc-mutant` (`doc/formal.rst`), from a common state at the
-  first core reset, with `scan_en` low and segments that keep the interface
-  rules; the proof does not cover `XBAR_BYTES = 16`. The second lets
-  `s_axis_tready` and CONTROL.CLEAR return up to two cycles earlier after a
-  clear. The specification bounds the clear from above only (322 cycles,
-  section 11, checked by the bench run `clear_time`), which an earlier end
-  also meets, so no test of the specification can tell it apart. It rests on
-  reasoning and probes, not a proof.
+- The mutant `counter_bank.sv:298` (the read flag that delays a clear's
+  sweep, stuck at 0) survives. It lets `s_axis_tready` and CONTROL.CLEAR
+  return up to two cycles earlier after a clear. The specification bounds
+  the clear from above only (322 cycles, section 11, checked by the bench run
+  `clear_time`), which an earlier end also meets, so no test of the
+  specification can tell it apart. This rests on reasoning and probes, not a
+  proof. The `clear_time` run never hit the one cycle by which a counter read
+  can delay the sweep, so that part of the bound rests on reading the RTL.
+- The mutant `crc32c_engine.sv:312` also survives the mutation run, and is
+  proved equivalent to the design at the ports of the chunk datapath by
+  `make prove-crc-mutant` (`doc/formal.rst`). The proof starts from a common
+  state at a core reset, holds `scan_en` low, assumes segments that keep the
+  interface rules and covers `XBAR_BYTES = 32` only. Before the first core
+  reset the two can differ.
 - Three branches stay uncovered, and each was read: `axil_slave.sv` 135 and
   279 (the core acknowledges before the slave can issue again) and
   `core_registers.sv` 136 (ID and unmapped addresses are answered by the AXI
   slave and never reach the core). No coverage exclusion is configured.
+- The own checks have known limits. The ECO trial check leaves timing to
+  sign-off's slack run of the repaired copy. The broken-chain fault is caught
+  by the chain trace ahead of the scan simulation. The reset fault runs the
+  four-state check on the RTL, not on the routed netlist. The LEF check does
+  not judge M8, M9, via layers or pin sizes. The event queue's stop check
+  in `full_queues` rests on the plan's pipeline stages as well as on the
+  specification.
+- The timing models accept input arrivals up to 6.1 ps (SS) and 4.9 ps (FF)
+  earlier than flat timing for hold, and the SDC views come from the SS
+  session (`doc/integration.rst`, section 9).
 - The bench replays the three Murphi cases by fixed file names, so a new case
   file must be added to the bench by hand.
 - The clock tree builder places the roots and trunks. A root and trunk placed
@@ -80,11 +98,12 @@ and the synthesis, layout, simulation and equivalence tools named in
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement with its own checks, equivalence of the placed netlist, and the early sign-off; ends with `ci: N passed, N failed` |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the CRC mutant proof, the flow through placement with its own checks, equivalence of the placed netlist, and the early sign-off; ends with `ci: N passed, N failed` |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make final` | clock trees, routing, ECO stage, GDS |
+| `make margins` | endpoints near their setup and hold limits from the sign-off run, and the hold buffers by path kind |
 | `make eco-trial` | the ECO stage on a copy of the routed layout with planted setup and hold misses, timed by sign-off |
-| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks (approved cells, SLVT share, floorplan, clock skew and insertion, equivalence, scan shift simulation, four-state reset check, ECO trial, abstract and timing model checks) |
+| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks (approved cells, SLVT share, floorplan, clock skew and insertion, equivalence, scan shift simulation, four-state reset check, ECO trial, abstract and timing model checks, CRC mutant proof, margins) |
 | `make views` | the hand-off views under `build/views`, from sign-off's extraction: database, GDS, LEF, netlists, SPEF, SDC of each mode, Liberty of each mode at SS and FF (listed in `doc/integration.rst`, section 8); the LEF and Liberty files are committed under `views/` |
 | `make check-lef`, `make check-model` | the abstract against the GDS, pin table and tracks; the models at a small top level against flat timing (`make view-reference` first) |
 | `make bench` | the testbench runs on the RTL |
@@ -95,25 +114,9 @@ and the synthesis, layout, simulation and equivalence tools named in
 inputs changes. A copy of the checkout with its build folder, elsewhere or
 at another `THREADS`, redoes nothing.
 
-Each of the project's own checks has a planted fault in
-`signoff/payload_verifier.toml` (`[[fault]]`, with its scripts and patch in
-`tests/faults/`), which sign-off's `faults` check runs on a copy of the
-project and its build. The check must pass on the clean copy and fail on
-the damaged one.
-
-| Fault | Damage | Check |
-|---|---|---|
-| `unapproved_cell` | one INVx1 of the final DEF becomes the don't-use INVxp67 | `scripts/check_cells.tcl` |
-| `slvt_heavy` | 30% of the final DEF's logic cells become SLVT | `scripts/slvt_share.tcl` |
-| `misplaced_floorplan` | state bank 1 flipped to MY, `evt_valid` moved to the west edge, in the placed DEF | `make check-floorplan` |
-| `late_macro_clock` | state bank 0's clock pin moved behind three buffers in the final DEF | `make check-clocks` |
-| `unclocked_macro` | state bank 0's clock pin moved to the `rst_n` net in the final DEF | `make check-clocks` |
-| `broken_scan_chain` | one scan flop's SI left open in the routed netlist | `make scan-sim` |
-| `unreset_head_valid` | `head_valid` left out of the event queue's reset, in the RTL | `make xcheck` |
-| `eco_router_marker` | a short added to the ECO trial's router report | `scripts/eco_trial_check.py` |
-
-`signoff run signoff/payload_verifier.toml -j 4 --only faults` caught all
-eight in 184 s, on the run 07 layout.
+Every planted fault of sign-off's `faults` check stands in
+`signoff/payload_verifier.toml`, with its patch or script in `tests/faults/`.
+`runs/10_release.rst` lists each with the item that caught it.
 
 ## Documents
 
