@@ -43,4 +43,4 @@ where the 3,061 hold buffers sit. Run 09 leaves the final layout as it is
 and rebuilds the hand-off views from sign-off's extraction, with checks of
 the abstract and the timing models. Run 10 is ``make signoff`` in a fresh clone beside the locked
 limits, with the planted faults, the outline goal and the committed views
-judged, and the release run of version 1.0.
+judged, its release run not yet finished.
