@@ -10,9 +10,11 @@ a rectangle of 145.476 um by 216.000 um (31,423 um2), about 1.5 times as tall
 as it is wide. Signals use M1 to M7 and every pin is on M4 to M7 at the edge
 given below. M8 and M9 carry only power, and the block's supply pins are its
 M9 straps (``VDD`` and ``VSS``). Chip integration takes the block from the
-views of section 8 alone. Every figure in these notes comes from sign-off's
-run 10 on the released layout (``runs/10_release.rst``), and the figures that
-rest on the SRAMs' typical-only views are estimates (section 9).
+views of section 8 alone. These notes describe release 1.0 (commit
+``b68353d``). Every figure in them comes from run 11, the release run of
+that commit (``runs/11_release.rst``): sign-off's figures from its release
+bars, the model check's from its ``make signoff``. The figures that rest on
+the SRAMs' typical-only views are estimates (section 9).
 
 2 Pins
 ======

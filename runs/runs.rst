@@ -27,6 +27,7 @@ Run  Stage reached        WNS        TNS    Hold WNS   Overflow  DRC    Area    
 08   margins baseline     +35.5 ps   0      +4.6 ps    --        --     --          --
 09   hand-off views       --         --     --         --        --     --          --
 10   GDS, release         +35.5 ps   0      +4.6 ps    0         0      14,741 um2  50%
+11   GDS, release 1.0     +35.5 ps   0      +4.6 ps    0         0      14,741 um2  50%
 ===  ===================  =========  =====  =========  ========  =====  ==========  ===========
 
 Run 01 is the flow through placement with ideal clocks, before any hold
@@ -43,4 +44,7 @@ where the 3,061 hold buffers sit. Run 09 leaves the final layout as it is
 and rebuilds the hand-off views from sign-off's extraction, with checks of
 the abstract and the timing models. Run 10 is ``make signoff`` in a fresh clone beside the locked
 limits, with the planted faults, the outline goal and the committed views
-judged, its release run not yet finished.
+judged; its release run was stopped unfinished. Run 11 is release 1.0: a
+fresh clone of commit b68353d beside the locked limits, where ``make
+signoff`` and then ``signoff run --release`` both ended with SIGNOFF PASS on
+the same layout.

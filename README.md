@@ -13,17 +13,18 @@ with about 35,900 placed cells and ten SRAM macros.
 
 ## Status
 
-The block is **signed off at commit `a1b8787`**, the candidate for release
-1.0: `make signoff` in a fresh clone of that commit beside the locked limits,
-with an empty home folder, rebuilt every stage and ended with SIGNOFF PASS
-(31 checks passed, with the 20 planted faults, the outline goal, the
-committed views and the record judged), and its own checks passed (run 10,
-`runs/10_release.rst`). The release bars (`signoff run --release`) were
-started in the same clone but stopped unfinished, so release 1.0 is not yet
-declared. Later commits change documents only.
+**Release 1.0 is commit `b68353d`.** A fresh clone of that commit beside
+the locked limits, with an empty home folder and an empty build folder, ran
+`make signoff` and then `signoff run signoff/payload_verifier.toml
+--release`. Both ended with SIGNOFF PASS (31 checks passed, with the 20
+planted faults, the outline goal, the committed views and the record
+judged; none open in the release bars), and every own check of `make
+signoff` passed (run 11, `runs/11_release.rst`). Later commits change
+documents only.
 
 The following table gives the targets of the requirements against the
-measured results, all from run 10.
+measured results, all from run 11: the rows of sign-off's checks from its
+release run, the rows of the project's own checks from its `make signoff`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -42,7 +43,7 @@ measured results, all from run 10.
 | Synthesized cells | <= 1.5 x 92,000 | 29,830 | sign-off `size` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
 | Coverage, lines and branches | 90% | 99.78%, 99.10% | sign-off `coverage` |
-| Planted faults caught | all | 20 of 20 | sign-off `faults` (`runs/10_release.rst`) |
+| Planted faults caught | all | 20 of 20 | sign-off `faults` (`runs/11_release.rst`) |
 | Committed views equal to a rebuild | all | 5 of 5 | sign-off `rebuilt` |
 | Clock skew, SRAM clock offset (own bounds 60 ps, 40 ps) | | 27.7 ps, 9.1 ps at SS | `scripts/clock_report.tcl` |
 | Timing models against flat timing (own bound 10 ps) | | 7.1 ps at SS, 5.3 ps at FF | `scripts/check_model.py` |
@@ -116,7 +117,8 @@ at another `THREADS`, redoes nothing.
 
 Every planted fault of sign-off's `faults` check stands in
 `signoff/payload_verifier.toml`, with its patch or script in `tests/faults/`.
-`runs/10_release.rst` lists each with the item that caught it.
+`runs/10_release.rst` lists each with the item that caught it; run 11
+(`runs/11_release.rst`) caught them all again.
 
 ## Documents
 
