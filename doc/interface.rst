@@ -16,6 +16,10 @@ over AXI4-Lite.
 This document specifies what is seen at the ports and registers, fully enough
 to verify the block from it. The implementation plan is in the Design plan.
 
+It describes release 1.1. Release 1.1 adds the record filter (section 7.3,
+register FILTER) and reads revision 2 in ID. Section 14 lists where release
+1.0 differs; the ports are the same in both.
+
 2 Ports
 =======
 
@@ -77,10 +81,10 @@ Reset           Effect
 ==============  ============================================================
 ``rst_n``       The ``clk`` domain is reset. Beats, records and counter
                 updates in flight are lost. After reset, state and counters
-                are swept (section 11), the block enters resync (section 6.5)
-                and the record number restarts at 0. AXI accesses of core
-                registers during the reset and the sweep are answered with
-                SLVERR.
+                are swept (section 11), the block enters resync (section 6.5),
+                the record number restarts at 0 and FILTER.ENABLE is cleared.
+                AXI accesses of core registers during the reset and the sweep
+                are answered with SLVERR.
 ``axil_rst_n``  The AXI4-Lite slave is reset. Outstanding AXI transactions
                 are dropped with no response. Verification, records, state,
                 counters and the configuration in the ``clk`` domain are not
@@ -319,8 +323,9 @@ ends resync.
 7.1 Format
 ----------
 
-Every chunk, unframed remainder and short segment gives one 128-bit record on
-``evt_data``, with the fields given in the following table.
+Every chunk, unframed remainder and short segment gives one 128-bit record,
+with the fields given in the following table. Each record is sent on
+``evt_data`` unless the record filter drops it (section 7.3).
 
 =========  ============  ========================================================
 Bits       Field         Contents
@@ -351,13 +356,67 @@ Bits       Field         Contents
 7.2 Order and latency
 ---------------------
 
-Records leave in stream order and none is lost or repeated. A record's last
+Records leave in stream order and none is lost or repeated; a record that
+the filter drops (section 7.3) is the only one that does not leave. A record's last
 beat is the beat holding its last byte (for unframed and SHORT records, the
 segment's last beat). With the event queue empty and ``evt_ready`` high, the
 record is on ``evt_data`` with ``evt_valid`` high at most 16 ``clk`` cycles
 after the rising edge at which its last beat was accepted, counting that edge
 as cycle 0. This holds whatever follows the last beat, whether the next beat
-of the segment, a new segment, or idle cycles.
+of the segment, a new segment, or idle cycles, and whatever the filter drops
+before or after it.
+
+7.3 Record filter
+-----------------
+
+A clean record is the record of a framed chunk in class in order (code 0)
+with none of the flags MAGIC to PATTERN set (bits 99:91 all 0). With
+FILTER.ENABLE at 1, a clean record is dropped: it is not sent on ``evt_data``
+and takes no event-queue entry. Every other record is sent as with ENABLE at
+0, including records of class first (4) and class 7, and the records that
+are sent keep the order, loss and latency rules of section 7.2.
+
+A dropped record is still built. It takes its record number, so the number
+of the next record sent is one higher than it would be without it, and it
+counts in RECORDS. A clean record adds to no counter (section 8), whether
+dropped or not. The number field wraps at 2^16, so the gap between the
+numbers of two records sent gives the count of records dropped between them
+modulo 2^16 only. Exact counts come from differences of RECORDS: the records
+built between two reads of RECORDS, less the records sent in that time, are
+the records dropped.
+
+ENABLE is 0 after a core reset (``rst_n``). A register reset
+(``axil_rst_n``) does not change it, and neither does a clear: a write to
+CONTROL does not touch FILTER, whatever its data. A write to FILTER takes
+bit 0 only when ``wstrb[0]`` is high; it is a core register access
+(section 9.2), so one that gets SLVERR is not carried out.
+
+The value written applies from a bound in ``clk`` cycles after the write's B
+handshake, counting the rising edge of the handshake as cycle 0:
+
+- a record whose last beat (section 7.2) is accepted at cycle 0 or later is
+  filtered by the new value;
+- a record whose last beat was accepted 16 or more ``clk`` cycles before the
+  later of the write's AW and W handshakes is filtered by the old value;
+- a record whose last beat falls between the two may be filtered by either
+  value.
+
+The choice is made once for each record, so a change of ENABLE never splits,
+repeats or reorders a record, and a record that is sent is sent whole. A
+FILTER write that gets SLVERR leaves every record under the old value.
+
+Because a dropped record takes no event-queue entry, the event queue does not
+fill with clean records. Consider traffic in which every segment is 64 bytes
+or more and is framed to its end, and every chunk is clean (no flag, class in
+order), on connections that have each been seen (section 6.4) since the last
+clear or core reset, with ENABLE at 1 since a time at which the event queue
+held fewer than 96 records (its stop threshold, section 10). The block then
+accepts one beat per cycle with ``s_axis_tready`` high, as in section 10,
+even while ``evt_ready`` is held low. The conditions are needed: a
+connection's first segment after a clear or core reset gives records of class
+first, which are sent and take queue entries; an unframed remainder gives a
+class 7 record; and a queue already at its threshold keeps ``s_axis_tready``
+low until ``evt_ready`` drains it, whatever ENABLE is.
 
 8 Counters
 ==========
@@ -396,7 +455,7 @@ following table shows. Address bits 1:0 are ignored.
 =================  ==========  ======  ==================================================
 Address            Name        Access  Contents
 =================  ==========  ======  ==================================================
-``0x0000``         ID          RO      ``0x43505601``
+``0x0000``         ID          RO      ``0x43505602`` (revision 2, release 1.1)
 ``0x0004``         CONTROL     RW      bit 0 CLEAR: write 1 to clear state and counters;
                                        reads 1 until the clear has finished
 ``0x0008``         STATUS      RO      bit 0 CLEARING (a clear is pending or running),
@@ -404,6 +463,8 @@ Address            Name        Access  Contents
 ``0x000C``         RECORDS     RO      records built since the core reset, wrapping
 ``0x0010``         SEGMENTS    RO      segments whose last beat was accepted since the
                                        core reset, discarded ones included, wrapping
+``0x0014``         FILTER      RW      bit 0 ENABLE: 1 drops clean records from the
+                                       event port (section 7.3); 0 after a core reset
 ``0x1000 + 8n``    COUNT0(n)   RO      connection n: duplicate (31:16), gap (15:0)
 ``0x1004 + 8n``    COUNT1(n)   RO      connection n: stamp (31:16), corruption (15:0)
 =================  ==========  ======  ==================================================
@@ -411,16 +472,18 @@ Address            Name        Access  Contents
 Connection n runs from 0 to 1,023, so the counters fill ``0x1000`` to
 ``0x2FFF``. Unused bits read 0. Writes to read-only registers are ignored
 with OKAY. A read of an unmapped address returns 0 with DECERR, and a write to
-one is ignored with DECERR. A write to CONTROL takes bit 0 only when
-``wstrb[0]`` is high.
+one is ignored with DECERR. A write to CONTROL or FILTER takes bit 0 only when
+``wstrb[0]`` is high. CONTROL and FILTER are separate registers: a write to
+one never changes the other, and a read-modify-write of CONTROL while a clear
+runs writes CLEAR = 1, which is ignored (section 11).
 
 9.2 Responses
 -------------
 
 The slave accepts one read and one write at a time. The address and data of a
 write may arrive in either order. A read and a write in progress together are
-independent, and a read of CONTROL during a write to it may return either
-value. The following table lists the responses.
+independent, and a read of CONTROL or FILTER during a write to it may return
+either value. The following table lists the responses.
 
 =========================================================  =================
 Access                                                     Response
@@ -451,7 +514,10 @@ arise from sustained errors on several connections of one counter bank
 every four cycles, or from sustained segments shorter than 64 bytes. Under
 every other traffic, with ``evt_ready`` high, ``s_axis_tready`` stays high and
 the block accepts one beat per cycle (256 Gb/s at 1.0 GHz), including
-back-to-back segments of one connection at the minimum size.
+back-to-back segments of one connection at the minimum size. The event queue's
+stop threshold is 96 records in its store. Section 7.3 gives the traffic that
+is accepted at one beat per cycle with ``evt_ready`` low while the filter is
+on.
 
 11 Clear and sweep
 ==================
@@ -465,7 +531,8 @@ segment boundary: ``s_axis_tready`` falls after the current segment's last beat
 accepted more than 8 ``clk`` cycles after the CLEAR write's response. The block then waits until every
 record, state update and counter update of the segments already accepted has
 been completed, sweeps, and raises ``s_axis_tready`` again. Every record of a
-segment accepted before the clear is delivered. A CLEAR written while a clear
+segment accepted before the clear is delivered, unless the filter drops it
+(section 7.3). A clear leaves FILTER.ENABLE as it is. A CLEAR written while a clear
 is running is ignored.
 
 The clear ends at most 322 ``clk`` cycles after the later of the CLEAR write's
@@ -523,3 +590,14 @@ to ``scan_out[i]``, clock gates pass the clock, and the SRAMs are disabled.
 Chains are stitched by location after placement, so their order is given by
 the layout's scan report, not here. Each chain inverts the data at every
 flip-flop.
+
+14 Release 1.0
+==============
+
+Release 1.0 (ID ``0x43505601``) differs from this document as follows, and
+in nothing else:
+
+- it has no FILTER register: ``0x0014`` is unmapped, so a read returns 0
+  with DECERR and a write is ignored with DECERR;
+- every record is sent on ``evt_data`` (section 7.3 does not apply);
+- ID reads ``0x43505601``.

@@ -319,7 +319,35 @@ first estimate, and the sign-off size check allows 1.5 times that, so the
 design is well inside it. SLVT cells stay at or below 25% of
 instances.
 
-13 Status
+13 Release 1.1
+==============
+
+Release 1.1 adds the record filter and revision 2 of ID (Interface
+specification, section 7.3) as an ECO on the routed 1.0 layout. The 1.0 RTL
+stays as it is, and the change is a patch in ``eco/`` that the build applies
+to a copy.
+
+FILTER.ENABLE is one flop in ``core_registers``, in the ``clk`` domain and
+cleared by the core reset only. It loads the held write data bit 0 in the
+cycle that the core side takes the write, which is at least two ``clk``
+cycles before the acknowledge reaches the slave and so before the B
+handshake. Bits 31:1 of the write data have no flops in 1.0 and need none.
+The slave's decode and the core's response decode take word 5 as a core
+register.
+
+The filter sits between the record stage (cycle 11 of section 3) and the
+queue write. A clean record is one whose class field is 0 and whose flag bits
+99:91 are all 0, and with ENABLE set it gives no queue write and no bypass. The
+record number and RECORDS count at the record stage, ahead of the filter, so
+they are unchanged. Because the choice is made in one cycle from one ENABLE
+value, a record is never split or repeated, and the queue keeps its order.
+
+The 1.0 layout has no spare cells, so the change adds new cells in free sites
+and routes them incrementally. The ENABLE flop joins a scan chain, and the
+path from the ``axil_clk`` write data register to it is a crossing like that
+of CLEAR, with its own hold buffers.
+
+14 Status
 =========
 
 The RTL is frozen at commit ``e358180``. A later change to ``rtl/`` needs a
