@@ -325,7 +325,8 @@ ends resync.
 
 Every chunk, unframed remainder and short segment gives one 128-bit record,
 with the fields given in the following table. Each record is sent on
-``evt_data`` unless the record filter drops it (section 7.3).
+``evt_data`` unless the record filter drops it (section 7.3) or a core reset
+loses it (section 3.2).
 
 =========  ============  ========================================================
 Bits       Field         Contents
@@ -356,8 +357,9 @@ Bits       Field         Contents
 7.2 Order and latency
 ---------------------
 
-Records leave in stream order and none is lost or repeated; a record that
-the filter drops (section 7.3) is the only one that does not leave. A record's last
+Records leave in stream order and none is repeated. Apart from the records
+that a core reset loses (section 3.2), a record that the filter drops
+(section 7.3) is the only one that does not leave. A record's last
 beat is the beat holding its last byte (for unframed and SHORT records, the
 segment's last beat). With the event queue empty and ``evt_ready`` high, the
 record is on ``evt_data`` with ``evt_valid`` high at most 16 ``clk`` cycles
@@ -376,47 +378,67 @@ and takes no event-queue entry. Every other record is sent as with ENABLE at
 0, including records of class first (4) and class 7, and the records that
 are sent keep the order, loss and latency rules of section 7.2.
 
-A dropped record is still built. It takes its record number, so the number
-of the next record sent is one higher than it would be without it, and it
-counts in RECORDS. A clean record adds to no counter (section 8), whether
-dropped or not. The number field wraps at 2^16, so the gap between the
-numbers of two records sent gives the count of records dropped between them
-modulo 2^16 only. Exact counts come from differences of RECORDS: the records
-built between two reads of RECORDS, less the records sent in that time, are
-the records dropped.
+A dropped record is still built. It takes its record number and counts in
+RECORDS, and like every clean record it adds to no counter (section 8). For
+two records sent one after the other with no core reset between them, numbers
+n1 and n2 give the count of records dropped between them as (n2 - n1 - 1)
+modulo 2^16. The modulo is reached in normal use, since 65,536 clean 64-byte
+chunks pass in about 131 us, so exact counts come from RECORDS. A read of
+RECORDS counts every record whose last beat was accepted 16 or more ``clk``
+cycles before its AR handshake, and no record whose last beat was accepted
+after ``rvalid`` rose. Where the stream has been idle for 16 cycles and
+``evt_valid`` is low at two reads of RECORDS, the difference of the two reads
+(modulo 2^32), less the records sent between them, is the number of records
+dropped between them.
 
 ENABLE is 0 after a core reset (``rst_n``). A register reset
 (``axil_rst_n``) does not change it, and neither does a clear: a write to
-CONTROL does not touch FILTER, whatever its data. A write to FILTER takes
-bit 0 only when ``wstrb[0]`` is high; it is a core register access
-(section 9.2), so one that gets SLVERR is not carried out.
+CONTROL never touches FILTER, whatever its data. A write to FILTER with
+``wstrb[0]`` low leaves ENABLE as it is. A FILTER write answered with SLVERR
+during a core reset or its sweep is not carried out. One that is outstanding
+when ``rst_n`` falls may have been applied to records whose last beat was
+accepted before the reset, and from the reset on ENABLE is 0. A FILTER write
+whose handshakes were complete when ``axil_rst_n`` fell may or may not be
+carried out. If it is, it writes the value written, and every record whose
+last beat is accepted after ``axil_rst_n`` rises is filtered by it.
 
-The value written applies from a bound in ``clk`` cycles after the write's B
-handshake, counting the rising edge of the handshake as cycle 0:
+The filter acts when a record is built, so records already in the event
+queue are sent whatever ENABLE becomes. Each record is filtered by the value
+of ENABLE at one point of its path, which gives the following rule. Times are
+``clk`` rising edges, and a record's time is the edge at which its last beat
+(section 7.2) is accepted.
 
-- a record whose last beat (section 7.2) is accepted at cycle 0 or later is
-  filtered by the new value;
-- a record whose last beat was accepted 16 or more ``clk`` cycles before the
-  later of the write's AW and W handshakes is filtered by the old value;
-- a record whose last beat falls between the two may be filtered by either
-  value.
+- A record is filtered by the value of the last FILTER write whose B
+  handshake came at or before the record's time, or by 0 if a core reset came
+  later or no write came.
+- It may instead be filtered by the value of a later FILTER write whose later
+  AW and W handshake came less than 16 ``clk`` cycles after the record's time.
+- For each write, every record filtered by the new value comes after every
+  record filtered by the old value, in stream order.
 
-The choice is made once for each record, so a change of ENABLE never splits,
-repeats or reorders a record, and a record that is sent is sent whole. A
-FILTER write that gets SLVERR leaves every record under the old value.
+So a change of ENABLE never splits, repeats or reorders a record, a record that
+is sent is sent whole, and the records sent keep the order and latency rules
+of section 7.2. A read of FILTER whose AR handshake comes at or after a
+write's B handshake returns the written value, one whose R handshake comes
+before the later of the write's AW and W handshakes returns the old value,
+and any other read may return either.
 
 Because a dropped record takes no event-queue entry, the event queue does not
 fill with clean records. Consider traffic in which every segment is 64 bytes
-or more and is framed to its end, and every chunk is clean (no flag, class in
-order), on connections that have each been seen (section 6.4) since the last
-clear or core reset, with ENABLE at 1 since a time at which the event queue
-held fewer than 96 records (its stop threshold, section 10). The block then
-accepts one beat per cycle with ``s_axis_tready`` high, as in section 10,
-even while ``evt_ready`` is held low. The conditions are needed: a
-connection's first segment after a clear or core reset gives records of class
-first, which are sent and take queue entries; an unframed remainder gives a
-class 7 record; and a queue already at its threshold keeps ``s_axis_tready``
-low until ``evt_ready`` drains it, whatever ENABLE is.
+or more and is framed to its end, and every chunk is clean, on connections
+that have each been seen (section 6.4) since the last clear or core reset.
+Let ENABLE be set by a FILTER write with B handshake at edge b, let every
+segment accepted from b on be such traffic, let no clear be pending or
+running, and let the event queue hold fewer than 96 records in its store
+(section 10) at edge b + 16. From edge b + 64 on, the block then accepts one
+beat per cycle with ``s_axis_tready`` high, as in section 10, even while
+``evt_ready`` is held low. The 64 cycles let the counter update queue drain
+any backlog of earlier errors. Each condition is needed. A connection's first
+segment after a clear or core reset gives records of class first, which are
+sent and take queue entries. An unframed remainder gives a class 7 record and
+a segment shorter than 64 bytes a SHORT record. A clear lowers
+``s_axis_tready`` until it has finished, and a queue already at its threshold
+keeps ``s_axis_tready`` low until ``evt_ready`` drains it, whatever ENABLE is.
 
 8 Counters
 ==========
@@ -473,17 +495,18 @@ Connection n runs from 0 to 1,023, so the counters fill ``0x1000`` to
 ``0x2FFF``. Unused bits read 0. Writes to read-only registers are ignored
 with OKAY. A read of an unmapped address returns 0 with DECERR, and a write to
 one is ignored with DECERR. A write to CONTROL or FILTER takes bit 0 only when
-``wstrb[0]`` is high. CONTROL and FILTER are separate registers: a write to
-one never changes the other, and a read-modify-write of CONTROL while a clear
-runs writes CLEAR = 1, which is ignored (section 11).
+``wstrb[0]`` is high. CONTROL and FILTER are separate registers, and a write
+to one never changes the other. A read-modify-write of CONTROL writes back the
+CLEAR bit that it read. While the clear is pending or running that write is
+ignored (section 11), but once CONTROL.CLEAR reads 0 it starts another clear.
 
 9.2 Responses
 -------------
 
 The slave accepts one read and one write at a time. The address and data of a
 write may arrive in either order. A read and a write in progress together are
-independent, and a read of CONTROL or FILTER during a write to it may return
-either value. The following table lists the responses.
+independent. A read of CONTROL during a write to it may return either value,
+and section 7.3 gives the value that a read of FILTER returns around a write. The following table lists the responses.
 
 =========================================================  =================
 Access                                                     Response
@@ -514,10 +537,12 @@ arise from sustained errors on several connections of one counter bank
 every four cycles, or from sustained segments shorter than 64 bytes. Under
 every other traffic, with ``evt_ready`` high, ``s_axis_tready`` stays high and
 the block accepts one beat per cycle (256 Gb/s at 1.0 GHz), including
-back-to-back segments of one connection at the minimum size. The event queue's
-stop threshold is 96 records in its store. Section 7.3 gives the traffic that
-is accepted at one beat per cycle with ``evt_ready`` low while the filter is
-on.
+back-to-back segments of one connection at the minimum size. The event queue
+is a store of 128 records behind a two-record output buffer, and its stop
+threshold is 96 records in the store. With ``evt_ready`` held low, the output
+buffer is full, so ``s_axis_tready`` falls once 98 records that are built and
+not dropped have not been sent. Section 7.3 gives the traffic that is accepted
+at one beat per cycle with ``evt_ready`` low while the filter is on.
 
 11 Clear and sweep
 ==================
@@ -532,8 +557,8 @@ accepted more than 8 ``clk`` cycles after the CLEAR write's response. The block 
 record, state update and counter update of the segments already accepted has
 been completed, sweeps, and raises ``s_axis_tready`` again. Every record of a
 segment accepted before the clear is delivered, unless the filter drops it
-(section 7.3). A clear leaves FILTER.ENABLE as it is. A CLEAR written while a clear
-is running is ignored.
+(section 7.3). A clear leaves FILTER.ENABLE as it is. A CLEAR written while a
+clear is pending or running (while CONTROL.CLEAR reads 1) is ignored.
 
 The clear ends at most 322 ``clk`` cycles after the later of the CLEAR write's
 B handshake and the acceptance of the last beat before the clear is taken.
@@ -579,6 +604,7 @@ AXI reset and a counter read in flight          the read is dropped, the counter
 first segments of a connection not seen         in acceptance order (section 6.4)
 counter read and a CLEAR write                  section 9.2
 read and write of CONTROL together              either order
+FILTER write and records in flight              section 7.3
 ==============================================  ===============================================
 
 13 Scan

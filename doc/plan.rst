@@ -331,7 +331,12 @@ FILTER.ENABLE is one flop in ``core_registers``, in the ``clk`` domain and
 cleared by the core reset only. It loads the held write data bit 0 in the
 cycle that the core side takes the write, which is at least two ``clk``
 cycles before the acknowledge reaches the slave and so before the B
-handshake. Bits 31:1 of the write data have no flops in 1.0 and need none.
+handshake. The load is qualified like CLEAR's: the write is taken only out of
+the sweep, to word 5, with the held ``wstrb[0]`` high. The held address, data
+and strobe registers load only at their handshakes, so a register reset
+that drops the request can never load a value that was not written. Bits 31:1
+of the write data have no flops in 1.0 and need none. A read of word 5 returns
+ENABLE in bit 0 and 0 in bits 31:1, sampled when the core side takes the read.
 The slave's decode and the core's response decode take word 5 as a core
 register.
 
@@ -340,7 +345,9 @@ queue write. A clean record is one whose class field is 0 and whose flag bits
 99:91 are all 0, and with ENABLE set it gives no queue write and no bypass. The
 record number and RECORDS count at the record stage, ahead of the filter, so
 they are unchanged. Because the choice is made in one cycle from one ENABLE
-value, a record is never split or repeated, and the queue keeps its order.
+value, a record is never split or repeated, and the queue keeps its order. The store count
+behind the stop counts queue writes after the filter, so dropped records
+never count towards it.
 
 The 1.0 layout has no spare cells, so the change adds new cells in free sites
 and routes them incrementally. The ENABLE flop joins a scan chain, and the
