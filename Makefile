@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all cells synth floorplan place cts grt route eco eco-trial final views view-reference check-lef check-model picture signoff check-clocks equivalence equivalence-placed early check-floorplan check-cells slvt-share margins FORCE
+.PHONY: all cells synth floorplan place cts grt route eco eco-trial eco1 eco1-source eco1-synth final views view-reference check-lef check-model picture signoff check-clocks equivalence equivalence-placed early check-floorplan check-cells slvt-share margins FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -358,6 +358,67 @@ picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_DEF) IMAGE_FILE=doc/layout.png \
 	    openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/layout/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/layout/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Release 1.1: functional ECO on the routed 1.0 layout
+# ----------------------------------------------------------------------------
+
+# The 1.0 RTL stays as released. The 1.1 RTL, model and testbench are the
+# committed sources with the patches of eco/ applied, in a copy.
+ECO1_DIR       = $(BUILD)/eco1
+ECO1_SRC       = $(ECO1_DIR)/src
+ECO1_PATCHES   = eco/rtl.patch $(wildcard eco/model.patch) $(wildcard eco/bench.patch)
+ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+
+$(STAMPS)/eco1_source.stamp: FORCE
+	bash scripts/eco_source.sh $(ECO1_SRC) $(ECO1_PATCHES)
+	$(call stamp,$(shell find $(ECO1_SRC) -type f 2>/dev/null | sort),$(ECO1_PATCHES))
+
+eco1-source: $(STAMPS)/eco1_source.stamp
+
+# Synthesis of the 1.1 RTL gives the netlist that the ECO layout is proved
+# against; the ECO itself is the script below.
+ECO1_SYNTH_DIR     = $(ECO1_DIR)/synth
+ECO1_SYNTH_NETLIST = $(ECO1_SYNTH_DIR)/payload_verifier.v
+
+$(STAMPS)/eco1_synth.stamp: FORCE | $(STAMPS)/eco1_source.stamp $(DONT_USE_LIST)
+	$(call stamp,$(ECO1_RTL_FILES) $(SYNTH_INPUTS) $(DONT_USE_LIST),XBAR_BYTES=$(XBAR_BYTES) $(RTL_FILES))
+
+$(ECO1_SYNTH_NETLIST): RTL_FILES := $(ECO1_RTL_FILES)
+$(ECO1_SYNTH_NETLIST): $(STAMPS)/eco1_synth.stamp
+	rm -rf $(ECO1_SYNTH_DIR) && mkdir -p $(ECO1_SYNTH_DIR)
+	$(call synth_run,$(ECO1_SYNTH_DIR))
+	tclsh scripts/check_cells.tcl $(APPROVED_LIST) $@
+
+eco1-synth: $(ECO1_SYNTH_NETLIST)
+
+# The ECO starts from the final 1.0 database, with the parasitics that
+# sign-off extracted from it.
+ECO1_LAYOUT_DIR = $(ORFS_HOME)/results/asap7/payload_verifier/eco1
+ECO1_ODB        = $(ECO1_LAYOUT_DIR)/6_1_fill.odb
+ECO1_DEF        = $(BUILD)/layout/payload_verifier_eco1.def
+ECO1_GDS        = $(BUILD)/layout/payload_verifier_eco1.gds
+ECO1_NETLIST    = $(BUILD)/layout/payload_verifier_eco1.v
+ECO1_LAYOUT     = $(LAYOUT_MAKE) FLOW_VARIANT=eco1
+
+$(STAMPS)/eco1.stamp: FORCE | $(FINAL_DEF) $(VIEWS_SPEF)/SS.spef
+	$(call stamp,$(LAYOUT_DIR)/6_final.odb flow/eco1.tcl $(VIEWS_SPEF)/SS.spef $(VIEWS_SPEF)/FF.spef $(FLOW_SETTINGS),$(LAYOUT_STAMP))
+
+$(ECO1_ODB): $(STAMPS)/eco1.stamp
+	rm -rf $(ECO1_LAYOUT_DIR) $(ORFS_HOME)/logs/asap7/payload_verifier/eco1 $(ORFS_HOME)/reports/asap7/payload_verifier/eco1
+	mkdir -p $(ECO1_LAYOUT_DIR)
+	cp $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.sdc $(ECO1_LAYOUT_DIR)/
+	$(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_1_eco \
+	    ECO_PARASITICS="slow $(abspath $(VIEWS_SPEF))/SS.spef fast $(abspath $(VIEWS_SPEF))/FF.spef"
+	test -s $@
+
+$(ECO1_DEF) $(ECO1_GDS) $(ECO1_NETLIST) &: $(ECO1_ODB)
+	$(ECO1_LAYOUT) do-6_final.sdc do-6_report do-gds
+	cp $(ECO1_LAYOUT_DIR)/6_final.def $(ECO1_DEF)
+	cp $(ECO1_LAYOUT_DIR)/6_final.gds $(ECO1_GDS)
+	cp $(ECO1_LAYOUT_DIR)/6_final.v $(ECO1_NETLIST)
+
+eco1: $(ECO1_DEF) $(ECO1_GDS) $(ECO1_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Checks
