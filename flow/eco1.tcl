@@ -211,18 +211,18 @@ set read_low [gate eco1_read_word_c NOR2x1_ASAP7_75t_R Y [dict create A [read_ad
 set read_filter [gate eco1_read_filter AND5x1_ASAP7_75t_R Y [dict create \
     A $read_high_a B $read_high_b C [read_address 5] D [read_address 3] E $read_low]]
 
-proc write_filter_n {} {
-    global write_filter
-    return [gate eco1_write_filter_n INVx1_ASAP7_75t_R Y [dict create A $write_filter]]
-}
-set read_filter_n [gate eco1_read_filter_n INVx1_ASAP7_75t_R Y [dict create A $read_filter]]
-proc read_filter_n {} {
-    global read_filter_n
-    return $read_filter_n
+# An inverse is made only where a sink needs it, once
+set inverses [dict create]
+proc inverse {name net} {
+    global inverses
+    if {![dict exists $inverses $name]} {
+        dict set inverses $name [gate $name INVx1_ASAP7_75t_R Y [dict create A $net]]
+    }
+    return [dict get $inverses $name]
 }
 
-remap_sinks eco1_write_map [write_address 2] $write_filter write_filter_n anywhere
-remap_sinks eco1_read_map [read_address 4] $read_filter read_filter_n outside_counters
+remap_sinks eco1_write_map [write_address 2] $write_filter [list inverse eco1_write_filter_n $write_filter] anywhere
+remap_sinks eco1_read_map [read_address 4] $read_filter [list inverse eco1_read_filter_n $read_filter] outside_counters
 
 # ----------------------------------------------------------------------------
 # ID revision 2
@@ -283,11 +283,17 @@ set enable_held [gate eco1_filter_hold AOI22x1_ASAP7_75t_R Y [dict create \
     A1 $enable_write A2 [qn {u_regs.u_slave.write_data[0]$_DFF_P_}] B1 $enable_write_n B2 $enable_n]]
 [$enable findITerm D] connect [gate eco1_filter_next AND2x2_ASAP7_75t_R Y [dict create A $enable_held B $core_reset_n]]
 
-# FILTER read: core read bit 0 takes ENABLE for word 5
+# FILTER read: core read bit 0 takes ENABLE for word 5, except in the
+# core's counter step (read_step 01), where it takes the counter data.
 set read_data_0 [flop {u_regs.u_core.read_data[0]$_DFF_P_}]
+set core_step_0 [gate eco1_filter_read_b INVx1_ASAP7_75t_R Y [dict create A [qn {u_regs.u_core.read_step[0]$_DFFE_PP_}]]]
+set not_counter [gate eco1_filter_read_c NAND2x1_ASAP7_75t_R Y [dict create \
+    A $core_step_0 B [qn {u_regs.u_core.read_step[1]$_DFFE_PP_}]]]
+set read_enable_n [gate eco1_filter_read_d NAND2x1_ASAP7_75t_R Y [dict create A $read_filter B $not_counter]]
+set read_enable [gate eco1_filter_read_e INVx1_ASAP7_75t_R Y [dict create A $read_enable_n]]
 set enable_live [gate eco1_filter_read_a AND2x2_ASAP7_75t_R Y [dict create A $enable_q B $core_reset_n]]
 move_sink [$read_data_0 findITerm D] [gate eco1_filter_read AO22x1_ASAP7_75t_R Y [dict create \
-    A1 [pin_net $read_data_0 D] A2 $read_filter_n B1 $read_filter B2 $enable_live]]
+    A1 [pin_net $read_data_0 D] A2 $read_enable_n B1 $read_enable B2 $enable_live]]
 
 # ----------------------------------------------------------------------------
 # Record filter
@@ -300,14 +306,20 @@ set clean_b [gate eco1_clean_b AND5x1_ASAP7_75t_R Y [dict create \
     A [record_bit 93] B [record_bit 94] C [record_bit 95] D [record_bit 96] E [record_bit 97]]]
 set record_drop [gate eco1_record_drop AND5x1_ASAP7_75t_R Y [dict create \
     A $clean_a B $clean_b C [record_bit 98] D [record_bit 99] E $enable_q]]
-proc record_drop_n {} {
-    global record_drop
-    return [gate eco1_record_drop_n INVx1_ASAP7_75t_R Y [dict create A $record_drop]]
-}
 
 # Only the event queue takes the filtered valid; RECORDS, the clear
 # controller and the scan path keep record_valid.
-remap_sinks eco1_record_sent [qn {u_verdict.record_valid$_DFF_P_}] $record_drop record_drop_n events_only
+remap_sinks eco1_record_sent [qn {u_verdict.record_valid$_DFF_P_}] $record_drop [list inverse eco1_record_drop_n $record_drop] events_only
+
+# ----------------------------------------------------------------------------
+# Clock ports
+# ----------------------------------------------------------------------------
+
+# The 1.0 abstract gives clk and axil_clk USE SIGNAL; from 1.1 on they are
+# clock pins, so that the chip's tree builder and checks treat them so.
+foreach port {clk axil_clk} {
+    [$block findBTerm $port] setSigType CLOCK
+}
 
 # ----------------------------------------------------------------------------
 # Places

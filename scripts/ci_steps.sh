@@ -26,6 +26,10 @@ step() {
 # Function checks on the sources
 step function signoff run signoff/payload_verifier.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
+# Release 1.1 function checks on the patched sources
+step eco1-source make eco1-source
+step eco1-function signoff run signoff/payload_verifier_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1-function
+
 # Equivalence proof of the surviving CRC mutant
 step formal make prove-crc-mutant
 

@@ -4,11 +4,12 @@
 # ============================================================================
 
 include = "signoff/payload_verifier.limits.toml"
-design = "$build/eco1/src/design.json"
+design = "$build/eco1/design.json"
 related_clocks = [["clk", "axil_clk"]]
 
 # The 1.1 sources are the committed ones with the patches of eco/ applied,
-# in a copy that make writes under the build folder (make eco1-source).
+# in a copy that make writes under the build folder (make eco1-source),
+# with a design description that names them from the project's root.
 [vars]
 build = "build"
 
