@@ -222,3 +222,110 @@ fixes, all of which are in the current documents.
      - low
      - Each is stated (interface 3.2, 6.5 and 9.2).
      - ``registers``, ``resets``
+
+4 Review of release 1.1
+=======================
+
+The record filter and ID revision 2 were reviewed from the Interface
+specification and the Design plan alone, before the RTL patch, by working
+concrete cases through them: FILTER writes at and around a record boundary,
+ENABLE changes with ``evt_ready`` low and the queue near its threshold, a
+clear and each reset with ENABLE set, and the throughput claim with each of
+its conditions broken in turn. The following table keeps the findings that
+changed a document, with the bench run that covers each. The timing of the
+filter against both bounds, the clear and both resets with ENABLE set,
+every broken throughput condition but the two in FR-6, the clean-record
+definition and the DECERR of ``0x0014`` in 1.0 were found decided by the
+text and needed no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 8 26 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR-1 rules of several writes disagree
+     - Writes of 1 and then 0 close together: each write's own bullets gave
+       a record before both of them a different old value, and the first
+       write's new value held for ever.
+     - high
+     - The rule is stated per record, from the last B handshake at or before
+       its last beat, and each write switches once in stream order
+       (interface 7.3).
+     - ``filter_toggle``
+   * - FR-2 throughput claim with records in flight
+     - With 95 records stored and clean traffic already running, records
+       decided under the old value entered the queue after ENABLE was set and
+       took it to the threshold.
+     - high
+     - The queue must hold fewer than 96 records 16 cycles after the B
+       handshake (interface 7.3).
+     - ``filter_stall``
+   * - FR-3 exact drop count from RECORDS
+     - With ``evt_ready`` low and no drop, 100 queued records counted as
+       dropped by the stated difference of RECORDS.
+     - high
+     - RECORDS has a timing bound against the read, and the exact count is
+       stated for quiet reads with ``evt_valid`` low (interface 7.3).
+     - ``filter_toggle``
+   * - FR-4 a clear breaks the throughput claim
+     - A CLEAR written under clean traffic lowered ``s_axis_tready`` for up to
+       322 cycles, and a backlog of counter updates from earlier errors for up
+       to 50.
+     - medium
+     - No clear may be pending or running, and the claim starts 64 cycles
+       after the B handshake (interface 7.3).
+     - ``filter_stall``
+   * - FR-5 records lost in a core reset
+     - The new sentences of sections 7.1 and 7.2 left the filter as the only
+       cause of a missing record, against the core reset's loss.
+     - medium
+     - Both sentences name the core reset (interface 7.1, 7.2).
+     - ``resets``
+   * - FR-6 read of FILTER during a write
+     - "During" was not defined, so no wrong read value could be told from
+       an allowed one.
+     - medium
+     - A read whose AR handshake comes at or after the B handshake returns
+       the new value, one whose R handshake comes before the later of the AW
+       and W handshakes the old one (interface 7.3).
+     - ``filter_registers``
+   * - FR-7 read-modify-write of CONTROL
+     - A read-modify-write whose write came after the clear had ended started
+       a second clear, and one during the pending phase had no stated outcome.
+     - medium
+     - A CLEAR is ignored while a clear is pending or running, and the text
+       warns of the second clear (interface 9.1, 11).
+     - ``filter_registers``
+   * - FR-8 FILTER write at a reset
+     - A FILTER write outstanding at a core reset could already have acted on
+       records, against "not carried out", and one complete at a register
+       reset had no outcome.
+     - medium
+     - Both outcomes are stated (interface 7.3), and the plan keeps the
+       held data and request of the crossing together (plan 13).
+     - ``filter_registers``
+   * - FR-9 stop threshold not in port terms
+     - "96 records in its store" left the two-record output buffer out, so
+       the threshold could not be set up from the ports.
+     - low
+     - The threshold is given as 98 unsent records with ``evt_ready`` low
+       (interface 10).
+     - ``filter_stall``
+   * - FR-10 number gap wording
+     - "The gap" could be read as n2 - n1 rather than n2 - n1 - 1, and held
+       across a core reset.
+     - low
+     - The count is (n2 - n1 - 1) modulo 2^16 between records sent one after
+       the other with no core reset between them (interface 7.3).
+     - ``filter_toggle``
+   * - FR-11 plan silent on load qualifiers
+     - The plan loaded ENABLE from the held data with no word, strobe or sweep
+       qualifier, and gave no read path or stop count.
+     - low
+     - The plan gives them (plan 13). The RTL patch takes the write only out
+       of the sweep, to word 5, with ``wstrb[0]``, as for CLEAR.
+     - ``filter_registers``

@@ -313,9 +313,11 @@ if {$stage eq "placed"} {
 
     # The next link of a chain from a net: the flop whose SI it reaches, or
     # the scan output port, through repeaters that repair may have put there.
+    # Hold repair of a routed layout strings up to about a dozen of them on
+    # one link, so the search goes 32 deep.
     proc next_links {net depth} {
         set found {}
-        if {$net eq "NULL" || $depth > 8} {
+        if {$net eq "NULL" || $depth > 32} {
             return $found
         }
         foreach bterm [$net getBTerms] {

@@ -162,3 +162,38 @@ names = [
 ]
 reason = "the register map ignores byte address bits 1:0, and CONTROL, the only writable register, takes bit 0 under wstrb[0] alone"
 
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/release_1.1/payload_verifier.lef"
+built     = "build/views_eco1/payload_verifier.lef"
+
+[[rebuilt]]
+committed = "views/release_1.1/payload_verifier_SS.lib"
+built     = "build/views_eco1/payload_verifier_SS.lib"
+
+[[rebuilt]]
+committed = "views/release_1.1/payload_verifier_FF.lib"
+built     = "build/views_eco1/payload_verifier_FF.lib"
+
+[[rebuilt]]
+committed = "views/release_1.1/payload_verifier_shift_SS.lib"
+built     = "build/views_eco1/payload_verifier_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/release_1.1/payload_verifier_shift_FF.lib"
+built     = "build/views_eco1/payload_verifier_shift_FF.lib"
+
+# ----------------------------------------------------------------------------
+# Faults of the ECO
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "eco1_filter_flop_off_chain"
+build   = "python3 tests/faults/eco1_scan_left_out.py build/layout/payload_verifier_eco1.v"
+command = "make scan-sim THREADS=4 SCAN_NETLIST=build/layout/payload_verifier_eco1.v SCAN_DIR=build/checks/eco1/scan -o build/layout/payload_verifier_eco1.v"
+says    = "scan flops are on no chain"
+needs   = ["build/layout/payload_verifier_eco1.v"]
