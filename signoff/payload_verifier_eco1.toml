@@ -191,6 +191,40 @@ built     = "build/views_eco1/payload_verifier_shift_FF.lib"
 # Faults of the ECO
 # ----------------------------------------------------------------------------
 
+# Hazards of the ECO, each put back by a patch of the patched copy under
+# the build folder. Each names the first run, in the bench's order, that
+# the patch fails.
+
+[[fault]]
+name  = "eco1_drops_flagged"
+patch = "tests/faults/eco1_drops_flagged.patch"
+fails = "bench:run/test=filter_toggle"
+
+[[fault]]
+name  = "eco1_drops_first"
+patch = "tests/faults/eco1_drops_first.patch"
+fails = "bench:run/test=filter_toggle"
+
+[[fault]]
+name  = "eco1_never_applied"
+patch = "tests/faults/eco1_never_applied.patch"
+fails = "bench:run/test=filter_toggle"
+
+[[fault]]
+name  = "eco1_mid_path"
+patch = "tests/faults/eco1_mid_path.patch"
+fails = "bench:run/test=filter_toggle"
+
+[[fault]]
+name  = "eco1_clear_changes_enable"
+patch = "tests/faults/eco1_clear_changes_enable.patch"
+fails = "bench:run/test=filter_toggle"
+
+[[fault]]
+name  = "eco1_id_revision1"
+patch = "tests/faults/eco1_id_revision1.patch"
+fails = "bench:run/test=workload"
+
 [[fault]]
 name    = "eco1_filter_flop_off_chain"
 build   = "python3 tests/faults/eco1_scan_left_out.py build/layout/payload_verifier_eco1.v"
