@@ -11,7 +11,8 @@ as it is wide. Signals use M1 to M7 and every pin is on M4 to M7 at the edge
 given below. M8 and M9 carry only power, and the block's supply pins are its
 M9 straps (``VDD`` and ``VSS``). Chip integration takes the block from the
 views of section 8 alone. These notes describe release 1.0 (commit
-``b68353d``). Every figure in them comes from run 11, the release run of
+``b68353d``), and section 10 gives what changes for the chip in release
+1.1. Every figure in them comes from run 11, the release run of
 that commit (``runs/11_release.rst``): sign-off's figures from its release
 bars, the model check's from its ``make signoff``. The figures that rest on
 the SRAMs' typical-only views are estimates (section 9).
@@ -181,3 +182,46 @@ The following points limit what the views and figures promise.
   can differ from those that sign-off picks at FF.
 - The abstract obstructs M1 to M9 over the whole block apart from its pins,
   so no chip signal can cross the block.
+
+10 Release 1.1
+==============
+
+Release 1.1 adds the FILTER register and the record filter (Interface
+specification, section 7.3) and reads ID ``0x43505602``. It is an ECO on the
+routed 1.0 layout: the outline, the pins, their order and shapes, and the
+place of every 1.0 cell are those of 1.0, and sign-off's ``frozen`` check
+compares them. The changes that the chip sees are given in the following
+table. The figures come from sign-off of the ECO configuration
+(``signoff/payload_verifier_eco1.toml``) and from the 1.1 views, as
+recorded in ``runs/12_eco1.rst``.
+
+=======================  ========================================================
+Item                     Change from 1.0 to 1.1
+=======================  ========================================================
+Register map             ``0x0014`` is FILTER (RW, bit 0 ENABLE, 0 after a core
+                         reset); in 1.0 it is unmapped and answers DECERR. ID
+                         reads ``0x43505602`` against ``0x43505601``.
+Verdict records          with ENABLE set, clean records are dropped from
+                         ``evt_data``; with ENABLE at 0 (after every core reset)
+                         the port behaves as in 1.0
+Abstract                 ``views/release_1.1/payload_verifier.lef``. The same
+                         outline and pins, with ``clk`` and ``axil_clk`` as
+                         ``USE CLOCK``; the 1.0 abstract gives them ``USE
+                         SIGNAL``.
+Timing models            ``views/release_1.1/payload_verifier_*.lib``, with the
+                         cell name and pins of 1.0. Data-pin tables differ
+                         from 1.0's by at most 7.3 ps at SS and 6.7 ps at FF
+                         (on ``scan_out``); the minimum period of ``axil_clk``
+                         rises from 820 ps to 869 ps at SS, against its
+                         2,000 ps period.
+Port timing              budgets, clock insertion (``clk`` 258 ps, ``axil_clk``
+                         166 ps at SS) and the 50 ps pin skew allowance are
+                         unchanged
+Other views              ``make views`` writes the 1.1 views into
+                         ``build/views_eco1`` under the names of section 8
+=======================  ========================================================
+
+A driver can tell the releases apart by ID, which answers OKAY at any time.
+The chip's LVS and timing must take the 1.1 netlist and models together with
+the 1.1 GDS, since the ECO adds cells and wires that the 1.0 views lack.
+

@@ -1,0 +1,102 @@
+..
+   ==========================================================================
+   12_eco1.rst
+   Release 1.1: functional ECO on the routed 1.0 layout
+   ==========================================================================
+
+=========================================================
+Run 12: release 1.1, functional ECO on the 1.0 layout
+=========================================================
+
+1. Purpose
+==========
+
+Release 1.1 adds the FILTER register, the record filter and ID revision 2
+(Interface specification, section 7.3). Release 1.0 is handed over, so the
+change is made as an ECO on its routed database: the 1.0 RTL, constraints
+and layout scripts are unchanged, ``make`` still rebuilds 1.0 exactly, and
+the 1.1 RTL, model and bench are the patches of ``eco/`` applied to a copy
+(``make eco1-source``).
+
+2. The ECO
+==========
+
+``flow/eco1.tcl`` runs on the final 1.0 database (``6_final.odb``) with the
+parasitics that sign-off extracted from it, and ``make eco1`` then writes the
+final report, the DEF, the netlist and the GDS from its result. It finds
+every object by name: the held write and read address registers, the write
+data and strobe registers, ``write_acked``, the slave's and the core's read
+steps, the reset synchronizers, ``record_valid`` and record bits 99:88. The
+logic it adds is that of the patched RTL, as corrections at the points where
+1.1 differs:
+
+- word 5 decoders on the held write and read addresses;
+- at the 1.0 sinks of write address bit 2, a gate that makes word 5 look like
+  word 4 (SEGMENTS, read-only, OKAY) to the slave, the core and the clear
+  decode, and at those of read address bit 4 (not the counter address) one
+  that makes it look like word 1 (CONTROL, bits 31:1 zero);
+- read data bit 0 of the core takes ENABLE for word 5 outside the counter
+  step, and the slave's response bits 1:0 give revision 2 for ID;
+- the ENABLE flop (``u_regs.u_core.filter_enable``), on ``write_acked``'s
+  clock leaf and scan enable, loaded from the held write data under the
+  core's write take, word 5 and ``wstrb[0]``, and cleared by the core reset;
+- at the event queue's two sinks of ``record_valid``, a gate that drops a
+  clean record while ENABLE is set. RECORDS, the clear controller and the
+  scan path keep ``record_valid``.
+
+Every 1.0 cell is locked and set dont_touch before the new cells are placed,
+so legalization moves only new cells and repair can only add buffers. The
+fill is taken out for the edits, and each 1.0 filler goes back under its own
+name where no new cell landed; the gaps left are filled anew. Hold repair
+aims only at the ends that miss (``-hold_missed_only``, 10 ps beyond zero),
+because a margin would pad 1.0 ends that meet hold by a few ps: a first run
+with an 8 ps margin added 1,248 buffers. The new flop joins the scan chain
+between ``write_acked`` and the slave's ``write_request``. Only the nets that
+lost or gained a pin are routed again, incrementally. ``clk`` and
+``axil_clk`` become ``USE CLOCK`` pins.
+
+The 1.0 layout has no spare cells, so a metal-only ECO is not possible on it:
+every gate of the patch needs base layers. A base respin that is to allow
+metal-only ECOs needs spare cells placed after global placement, spread over
+the core with their inputs tied and dont_touch set (a few of each of
+AND2, OR2, NAND2, NOR2, INV, AO22, AOI22, BUFx2 and SDFH flops, left free for
+the tree builder), and the fill plan changed to leave them in place.
+
+3. Results
+==========
+
+The ECO stage takes about 45 s on 8 threads. Its own figures, and those of
+sign-off's ``frozen`` check, are the following.
+
+==================================  ===========================================
+Figure                              ECO
+==================================  ===========================================
+Cells added                         48: 39 of the patch, 9 hold buffers
+1.0 cells resized, moved, removed   0, 0, 0
+Nets routed again                   108
+Router violations                   0 after the fourth pass
+Fill                                71,875 fillers back in place, 58 under new
+                                    cells, gaps refilled
+Scan chains                         16 of 430 or 431 flops, 6,888 in all; the
+                                    chain holding ``write_acked`` grew by one
+==================================  ===========================================
+
+The following table gives sign-off's slack before the ECO (run 11, release
+1.0) and after it, at each mode and corner.
+
+===========  ======  ==============  ==============  ==============  ==============
+Mode         Corner  Setup, 1.0      Setup, 1.1      Hold, 1.0       Hold, 1.1
+===========  ======  ==============  ==============  ==============  ==============
+func         SS      +35.50 ps       +35.50 ps       +19.79 ps       +19.25 ps
+func         TT      +138.38 ps      +136.99 ps      +12.06 ps       +10.71 ps
+func         FF      +180.23 ps      +180.56 ps      +4.63 ps        +4.96 ps
+shift        SS      +4.492 ns       +4.491 ns       +19.79 ps       +19.25 ps
+shift        TT      +4.627 ns       +4.626 ns       +12.06 ps       +10.71 ps
+shift        FF      +4.699 ns       +4.700 ns       +4.63 ps        +4.96 ps
+===========  ======  ==============  ==============  ==============  ==============
+
+The worst setup path is a 1.0 path that the ECO does not touch. Before
+repair, on placement estimates for the new nets, the new ends missed hold by
+52 ps (core read data bit 0, from the read address) and 45 ps (ENABLE),
+since they cross from ``axil_clk`` to ``clk``, whose tree is about 90 ps
+later; the 9 hold buffers mend both.

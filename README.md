@@ -13,6 +13,19 @@ with about 35,900 placed cells and ten SRAM macros.
 
 ## Status
 
+**Release 1.1 is in progress and not yet released.** It adds the FILTER
+register, the record filter and ID revision 2 (`doc/interface.rst`, section
+7.3) as an ECO on the routed 1.0 database (`flow/eco1.tcl`, `make eco1`),
+with the 1.0 RTL unchanged and the 1.1 RTL, model and bench as the patches
+of `eco/`. Run 12 (`runs/12_eco1.rst`) records the ECO and its sign-off
+figures: 48 cells added (9 of them hold buffers), no 1.0 cell moved,
+removed or resized, 108 nets routed again, setup +35.5 ps at SS and hold
++4.96 ps at FF in both modes, with `frozen`, `equiv`, `rtl`, `slack`,
+`lvs` and `rebuilt` passing in the ECO configuration
+(`signoff/payload_verifier_eco1.toml`). What stays open for 1.1 is listed
+under Open below; the release runs of 1.1 (`make signoff` in a fresh clone
+and `--release` on the ECO configuration) have not been run.
+
 **Release 1.0 is commit `b68353d`.** A fresh clone of that commit beside
 the locked limits, with an empty home folder and an empty build folder, ran
 `make signoff` and then `signoff run signoff/payload_verifier.toml
@@ -54,6 +67,27 @@ margins of this layout: no endpoint within 20 ps of setup at SS, 49 within
 paths.
 
 ## Open
+
+Release 1.1:
+
+- The release runs of 1.1 have not been run: `make signoff` in a fresh
+  clone beside the lock (both configurations and every own check) and
+  `signoff run signoff/payload_verifier_eco1.toml --release`.
+- The project's own equivalence check of the ECO netlist with the 1.1 RTL
+  (`make eco1-equivalence`) ends undecided (exit 2, no relation between the
+  registers found within its budget, also with the resets named), so it
+  fails. The check proves the 1.0 routed netlist in 20 s. Sign-off's
+  `equiv` (against the 1.1 synthesis) and `rtl` (against the 1.1 RTL) pass
+  on the ECO netlist.
+- The 1.1 bench leaves some of its own checks not yet seen to fail on a bad
+  input, and does not exercise a FILTER write cut by a register reset
+  (`runs/12_eco1.rst`, section 4).
+- The 1.0 bench counted a one-beat segment taken at the edge where a clear
+  ends in the counter epoch before the clear. No 1.0 run reached that case;
+  the 1.1 bench patch counts it after the clear.
+- `make check-lef` and `make check-model` were not run on the 1.1 views.
+
+Release 1.0:
 
 - The mutant `counter_bank.sv:298` (the read flag that delays a clear's
   sweep, stuck at 0) survives. It lets `s_axis_tready` and CONTROL.CLEAR
@@ -99,12 +133,16 @@ and the synthesis, layout, simulation and equivalence tools named in
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the CRC mutant proof, the flow through placement with its own checks, equivalence of the placed netlist, and the early sign-off; ends with `ci: N passed, N failed` |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the ECO configuration's lock, design and bench checks on the 1.1 sources, the CRC mutant proof, the flow through placement with its own checks, equivalence of the placed netlist, and the early sign-off; ends with `ci: N passed, N failed` |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make final` | clock trees, routing, ECO stage, GDS |
 | `make margins` | endpoints near their setup and hold limits from the sign-off run, and the hold buffers by path kind |
 | `make eco-trial` | the ECO stage on a copy of the routed layout with planted setup and hold misses, timed by sign-off |
-| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks (approved cells, SLVT share, floorplan, clock skew and insertion, equivalence, scan shift simulation, four-state reset check, ECO trial, abstract and timing model checks, CRC mutant proof, margins) |
+| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks (approved cells, SLVT share, floorplan, clock skew and insertion, equivalence, scan shift simulation, four-state reset check, ECO trial, abstract and timing model checks, CRC mutant proof, margins) for release 1.0, then the 1.1 ECO, its views, the ECO configuration's sign-off run and its own checks (approved cells, SLVT share, floorplan, clock report, equivalence, scan shift simulation, four-state reset check) |
+| `make eco1` | release 1.1: the ECO on the routed 1.0 database, its final report, DEF, netlist and GDS (`build/layout/payload_verifier_eco1.*`) |
+| `make eco1-source`, `make eco1-synth` | the 1.1 sources (committed sources with the patches of `eco/`) in `build/eco1/src`, and their synthesis |
+| `make eco1-views` | the 1.1 hand-off views under `build/views_eco1`; the LEF and Liberty files are committed under `views/release_1.1/` (also built by `make views`) |
+| `make eco1-signoff` | the ECO configuration's sign-off run and its own checks |
 | `make views` | the hand-off views under `build/views`, from sign-off's extraction: database, GDS, LEF, netlists, SPEF, SDC of each mode, Liberty of each mode at SS and FF (listed in `doc/integration.rst`, section 8); the LEF and Liberty files are committed under `views/` |
 | `make check-lef`, `make check-model` | the abstract against the GDS, pin table and tracks; the models at a small top level against flat timing (`make view-reference` first) |
 | `make bench` | the testbench runs on the RTL |
