@@ -28,6 +28,7 @@ Run  Stage reached        WNS        TNS    Hold WNS   Overflow  DRC    Area    
 09   hand-off views       --         --     --         --        --     --          --
 10   GDS, release         +35.5 ps   0      +4.6 ps    0         0      14,741 um2  50%
 11   GDS, release 1.0     +35.5 ps   0      +4.6 ps    0         0      14,741 um2  50%
+12   ECO 1.1, GDS         +35.5 ps   0      +5.0 ps    --        0      --          50%
 ===  ===================  =========  =====  =========  ========  =====  ==========  ===========
 
 Run 01 is the flow through placement with ideal clocks, before any hold
@@ -47,4 +48,6 @@ limits, with the planted faults, the outline goal and the committed views
 judged; its release run was stopped unfinished. Run 11 is release 1.0: a
 fresh clone of commit b68353d beside the locked limits, where ``make
 signoff`` and then ``signoff run --release`` both ended with SIGNOFF PASS on
-the same layout.
+the same layout. Run 12 is release 1.1's
+ECO on the routed 1.0 database, with sign-off of the ECO configuration
+(``runs/12_eco1.rst``); its router figure is the ECO's own detailed route.

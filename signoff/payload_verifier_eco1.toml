@@ -198,27 +198,27 @@ built     = "build/views_eco1/payload_verifier_shift_FF.lib"
 [[fault]]
 name  = "eco1_drops_flagged"
 patch = "tests/faults/eco1_drops_flagged.patch"
-fails = "bench:run/test=filter_toggle"
+fails = "bench:run/test=registers,filter_registers"
 
 [[fault]]
 name  = "eco1_drops_first"
 patch = "tests/faults/eco1_drops_first.patch"
-fails = "bench:run/test=filter_toggle"
+fails = "bench:run/test=registers,filter_registers"
 
 [[fault]]
 name  = "eco1_never_applied"
 patch = "tests/faults/eco1_never_applied.patch"
-fails = "bench:run/test=filter_toggle"
+fails = "bench:run/test=registers,filter_registers"
 
 [[fault]]
 name  = "eco1_mid_path"
 patch = "tests/faults/eco1_mid_path.patch"
-fails = "bench:run/test=filter_toggle"
+fails = "bench:run/test=clear_time,filter_toggle"
 
 [[fault]]
 name  = "eco1_clear_changes_enable"
 patch = "tests/faults/eco1_clear_changes_enable.patch"
-fails = "bench:run/test=filter_toggle"
+fails = "bench:run/test=registers,filter_registers"
 
 [[fault]]
 name  = "eco1_id_revision1"
