@@ -100,3 +100,54 @@ repair, on placement estimates for the new nets, the new ends missed hold by
 52 ps (core read data bit 0, from the read address) and 45 ps (ENABLE),
 since they cross from ``axil_clk`` to ``clk``, whose tree is about 90 ps
 later; the 9 hold buffers mend both.
+
+4. Checks of release 1.1
+========================
+
+The 1.1 bench is the 1.0 bench with the patch of ``eco/``. The three filter
+tests (``filter_toggle``, ``filter_stall``, ``filter_registers``) run after
+``clear_time``, ``full_queues`` and ``registers`` in the same simulations,
+each from a core and register reset, because sign-off allows at most 12
+bench runs. Every 1.0 test runs first, with its 1.0 random sequence; the
+changes to 1.0 checks are listed at the head of the bench patch. The six
+planted hazards of the filter and ID are patches of the 1.1 copy, each
+caught by a bench run named in the ECO configuration, and a scan fault takes
+the ENABLE flop off its chain.
+
+The project's own checks ran on the ECO layout with the following results.
+
+=========================================  ===========================================
+Check                                      Result
+=========================================  ===========================================
+Approved cells                             PASS, all 112,358 instances
+SLVT share                                 PASS
+Floorplan check on the final DEF           PASS, 16 chains of 430 to 431 flops hold
+                                           all 6,888 scan flops
+Clock report at SS                         PASS, ``clk`` skew 27.7 ps, SRAM clock
+                                           offset 9.1 ps, as in 1.0
+Scan shift simulation, 16 chains           PASS
+Four-state reset check                     PASS
+Equivalence with the 1.1 RTL               FAIL: undecided (no relation between the
+                                           registers found), also with the resets
+                                           named and after 2,372 s
+=========================================  ===========================================
+
+Before the depth of its repeater search was raised from 8 to 32, the
+floorplan check failed four chains on the final DEF of 1.0 and of the ECO
+alike, because routed hold repair strings more than eight buffers on some
+scan links; it had only run on the placed DEF before.
+
+The following were not done or not seen to fail:
+
+- the release runs of 1.1: ``make signoff`` in a fresh clone and the release
+  bars on the ECO configuration;
+- ``make check-lef`` and ``make check-model`` on the 1.1 views;
+- in the 1.1 bench: no check that each write switches records once in stream
+  order (section 7.3), FILTER reads are judged by a rule looser than that of
+  section 7.3, and no run cuts a FILTER write with ``axil_rst_n``;
+- seven bench checks have not been seen to fail on a bad input: ready low at
+  the queue threshold, ready high with 95 stored, clean records dropped after
+  a core reset or a refused write, a second clear started by a
+  read-modify-write, the FILTER write response, a clear that does not end, and
+  the dropped-record branch of the end-of-run audit;
+- the four-state bench (``make bench-four-state``) on the 1.1 sources.
