@@ -380,6 +380,7 @@ ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 $(STAMPS)/eco1_source.stamp: FORCE
 	bash scripts/eco_source.sh $(ECO1_SRC) $(ECO1_PATCHES)
 	python3 scripts/eco_design.py $(ECO1_SRC)/design.json $(ECO1_DIR)/design.json
+	@mkdir -p $(dir $@)
 	@find $(ECO1_SRC) -type f | sort | xargs sha256sum | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
