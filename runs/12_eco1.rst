@@ -137,10 +137,27 @@ floorplan check failed four chains on the final DEF of 1.0 and of the ECO
 alike, because routed hold repair strings more than eight buffers on some
 scan links; it had only run on the placed DEF before.
 
+The ECO configuration's whole sign-off run with the folded bench
+(``signoff run signoff/payload_verifier_eco1.toml --record``, started at
+commit ``c8b6b06``) had passed these checks when the session ended it,
+unfinished, after 100 minutes on a loaded machine::
+
+    PASS  lock, placement, size, structure, grid, parasitics, electrical,
+          slack, corners, design, frozen, crossings, lvs, rtl, exceptions,
+          clocks, constrained, sdc, macros
+
+Its bench, coverage, mutants, gatesim, power, ir, drc, goals, faults and
+record checks did not finish, and ``runs/signoff.csv`` has no row of the
+ECO configuration yet. An earlier whole run on the 15-run bench (stopped
+after its power check) passed ``rebuilt`` (5 of 5), ``equiv``, ``bench``
+(19 of 19), ``coverage`` and ``power``, and failed ``design`` on the
+sign-off limit of 12 bench runs, which the folded bench mends.
+
 The following were not done or not seen to fail:
 
 - the release runs of 1.1: ``make signoff`` in a fresh clone and the release
-  bars on the ECO configuration;
+  bars on the ECO configuration, and a finished whole sign-off run of the
+  ECO configuration with ``--record``;
 - ``make check-lef`` and ``make check-model`` on the 1.1 views;
 - in the 1.1 bench: no check that each write switches records once in stream
   order (section 7.3), FILTER reads are judged by a rule looser than that of

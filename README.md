@@ -21,7 +21,7 @@ of `eco/`. Run 12 (`runs/12_eco1.rst`) records the ECO and its sign-off
 figures: 48 cells added (9 of them hold buffers), no 1.0 cell moved,
 removed or resized, 108 nets routed again, setup +35.5 ps at SS and hold
 +4.96 ps at FF in both modes, with `frozen`, `equiv`, `rtl`, `slack`,
-`lvs` and `rebuilt` passing in the ECO configuration
+`lvs`, `rebuilt` and `bench` passing in the ECO configuration
 (`signoff/payload_verifier_eco1.toml`). What stays open for 1.1 is listed
 under Open below; the release runs of 1.1 (`make signoff` in a fresh clone
 and `--release` on the ECO configuration) have not been run.
@@ -72,7 +72,10 @@ Release 1.1:
 
 - The release runs of 1.1 have not been run: `make signoff` in a fresh
   clone beside the lock (both configurations and every own check) and
-  `signoff run signoff/payload_verifier_eco1.toml --release`.
+  `signoff run signoff/payload_verifier_eco1.toml --release`. The whole
+  sign-off run of the ECO configuration with the folded bench did not
+  finish (its faults, mutants, gatesim, drc, goals and record are not yet
+  judged), and `runs/signoff.csv` has no row for it.
 - The project's own equivalence check of the ECO netlist with the 1.1 RTL
   (`make eco1-equivalence`) ends undecided (exit 2, no relation between the
   registers found within its budget, also with the resets named), so it
