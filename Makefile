@@ -464,7 +464,7 @@ ECO1_CHECKS = $(BUILD)/checks/eco1
 
 eco1-equivalence: private RTL_FILES := $(ECO1_RTL_FILES)
 eco1-equivalence: private SYNTH_DIR := $(ECO1_SYNTH_DIR)
-eco1-equivalence: private EQ_DIR := $(abspath $(BUILD))/eqcheck_eco1
+eco1-equivalence: private EQ_DIR := $(abspath $(BUILD))/equivalence_eco1
 eco1-equivalence: $(ECO1_NETLIST) $(ECO1_SYNTH_NETLIST)
 	$(call equivalence_run,$(abspath $(ECO1_NETLIST)))
 
