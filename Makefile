@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all cells synth floorplan place cts grt route eco eco-trial eco1 eco1-source eco1-synth eco1-equivalence eco1-clocks eco1-floorplan eco1-signoff eco1-views final views view-reference check-lef check-model picture signoff check-clocks equivalence equivalence-placed early check-floorplan check-cells slvt-share margins FORCE
+.PHONY: all cells synth floorplan place cts grt route eco eco-trial eco1 eco1-source eco1-synth eco1-equivalence eco1-clocks eco1-floorplan eco1-signoff eco1-views eco1-view-reference eco1-check-lef eco1-check-model final views view-reference check-lef check-model picture signoff check-clocks equivalence equivalence-placed early check-floorplan check-cells slvt-share margins FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -313,11 +313,12 @@ views: $(VIEWS)
 VIEW_CHECKS = $(BUILD)/checks/views
 
 # Flat timing of the port paths of each mode and corner, which the models
-# must repeat. port_timing MODE: from the final DEF and that corner's SPEF
+# must repeat. port_timing MODE,DEF,SPEF_DIR,CHECKS_DIR: from a routed DEF
+# and that corner's SPEF
 define port_timing
 	@mkdir -p $(dir $@)
-	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(VIEWS_SPEF)/$*.spef \
-	    LAYOUT_SDC=constraints/$(1).sdc PORT_TIMING=$@.new LIBERTY_COPIES=$(VIEW_CHECKS)/liberty_$(1)_$* \
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* LAYOUT_DEF=$(2) LAYOUT_SPEF=$(3)/$*.spef \
+	    LAYOUT_SDC=constraints/$(1).sdc PORT_TIMING=$@.new LIBERTY_COPIES=$(4)/liberty_$(1)_$* \
 	    openroad -no_splash -no_init -threads $(VIEW_THREADS) -exit scripts/port_timing.tcl > $(@:.tsv=.log) 2>&1 \
 	    || { tail -20 $(@:.tsv=.log); exit 1; }
 	mv $@.new $@
@@ -326,15 +327,20 @@ endef
 MODE_SDC_PARTS = scripts/port_timing.tcl constraints/clocks.sdc constraints/ports.sdc
 
 $(VIEW_CHECKS)/func_%.tsv: $(FINAL_DEF) $(VIEWS_SPEF)/%.spef constraints/func.sdc $(MODE_SDC_PARTS)
-	$(call port_timing,func)
+	$(call port_timing,func,$(FINAL_DEF),$(VIEWS_SPEF),$(VIEW_CHECKS))
 
 $(VIEW_CHECKS)/shift_%.tsv: $(FINAL_DEF) $(VIEWS_SPEF)/%.spef constraints/shift.sdc $(MODE_SDC_PARTS)
-	$(call port_timing,shift)
+	$(call port_timing,shift,$(FINAL_DEF),$(VIEWS_SPEF),$(VIEW_CHECKS))
 
 view-reference: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/$(mode)_$(corner).tsv))
 
+# The view and the reference timing that check-lef and check-model judge:
+# 1.0's unless named on the command line
+CHECK_VIEW      ?= $(VIEW)
+CHECK_REFERENCE ?= $(VIEW_CHECKS)
+
 check-lef:
-	python3 scripts/check_lef.py --lef $(VIEW).lef --gds $(VIEW).gds --def $(VIEW).def \
+	python3 scripts/check_lef.py --lef $(CHECK_VIEW).lef --gds $(CHECK_VIEW).gds --def $(CHECK_VIEW).def \
 	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --doc doc/integration.rst
 
@@ -346,11 +352,11 @@ MODEL_TOLERANCE_PS ?= 10
 check-model:
 	@failed=""; \
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	    model=$(VIEW)_$$([ $$mode = func ] && echo $$corner || echo shift_$$corner).lib; \
+	    model=$(CHECK_VIEW)_$$([ $$mode = func ] && echo $$corner || echo shift_$$corner).lib; \
 	    python3 scripts/check_model.py --mode $$mode --corner $$corner --model $$model \
 	        --driver-lib $$(ls $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$${corner}_nldm_2*.lib* | head -1) \
-	        --reference $(VIEW_CHECKS)/$${mode}_$$corner.tsv --mode-sdc $(VIEW)_$$mode.sdc \
-	        --limits signoff/payload_verifier.limits.toml --netlist $(VIEW).v --work $(VIEW_CHECKS)/$${mode}_$$corner \
+	        --reference $(CHECK_REFERENCE)/$${mode}_$$corner.tsv --mode-sdc $(CHECK_VIEW)_$$mode.sdc \
+	        --limits signoff/payload_verifier.limits.toml --netlist $(CHECK_VIEW).v --work $(CHECK_REFERENCE)/$${mode}_$$corner \
 	        --tolerance-ps $(MODEL_TOLERANCE_PS) --platform $(PLATFORM_DIR) || failed="$$failed $$mode/$$corner"; \
 	done; done; \
 	if [ -n "$$failed" ]; then echo "model check failed at:$$failed"; exit 1; fi
@@ -450,6 +456,27 @@ $(ECO1_VIEWS) &: $(ECO1_DEF) $(ECO1_GDS) $(ECO1_NETLIST) $(ECO1_VIEWS_SPEF)/SS.s
 
 eco1-views: $(ECO1_VIEWS)
 
+# The 1.1 views' checks: the abstract against the ECO layout, and each
+# timing model against flat timing of the ECO layout's port paths. The
+# sub-make runs check-lef and check-model alone, with the 1.1 view and its
+# reference timing named on its command line.
+ECO1_VIEW        = $(ECO1_VIEWS_DIR)/payload_verifier
+ECO1_VIEW_CHECKS = $(BUILD)/checks/views_eco1
+
+$(ECO1_VIEW_CHECKS)/func_%.tsv: $(ECO1_DEF) $(ECO1_VIEWS_SPEF)/%.spef constraints/func.sdc $(MODE_SDC_PARTS)
+	$(call port_timing,func,$(ECO1_DEF),$(ECO1_VIEWS_SPEF),$(ECO1_VIEW_CHECKS))
+
+$(ECO1_VIEW_CHECKS)/shift_%.tsv: $(ECO1_DEF) $(ECO1_VIEWS_SPEF)/%.spef constraints/shift.sdc $(MODE_SDC_PARTS)
+	$(call port_timing,shift,$(ECO1_DEF),$(ECO1_VIEWS_SPEF),$(ECO1_VIEW_CHECKS))
+
+eco1-view-reference: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEW_CHECKS)/$(mode)_$(corner).tsv))
+
+eco1-check-lef: $(ECO1_VIEWS)
+	$(MAKE) --no-print-directory check-lef CHECK_VIEW=$(ECO1_VIEW)
+
+eco1-check-model: $(ECO1_VIEWS) eco1-view-reference
+	$(MAKE) --no-print-directory check-model CHECK_VIEW=$(ECO1_VIEW) CHECK_REFERENCE=$(ECO1_VIEW_CHECKS)
+
 # make views builds both releases' views
 views: $(ECO1_VIEWS)
 
@@ -482,6 +509,8 @@ eco1-floorplan: $(ECO1_DEF)
 ECO1_SIGNOFF = signoff run signoff/payload_verifier_eco1.toml -j $(SIGNOFF_CORES) -D build=$(abspath $(BUILD))
 
 ECO1_SIGNOFF_STEPS = \
+    "eco1-check-lef:$(MAKE) --no-print-directory eco1-check-lef" \
+    "eco1-check-model:$(MAKE) --no-print-directory eco1-check-model" \
     "eco1-signoff:$(ECO1_SIGNOFF) --out $(BUILD)/signoff/payload_verifier_eco1" \
     "eco1-check-cells:tclsh scripts/check_cells.tcl $(APPROVED_LIST) $(ECO1_DEF)" \
     "eco1-slvt-share:tclsh scripts/slvt_share.tcl $(ECO1_DEF)" \
