@@ -285,13 +285,34 @@ set enable_held [gate eco1_filter_hold AOI22x1_ASAP7_75t_R Y [dict create \
 
 # FILTER read: core read bit 0 takes ENABLE for word 5, except in the
 # core's counter step (read_step 01), where it takes the counter data.
+# ENABLE is also gated with the read clock gate's enable, taken ahead of its
+# hold buffers, so that bit 0 loads 0 for word 5 wherever the patched RTL
+# does. Without it the register's D differs from the RTL's while its clock
+# is gated off, and the equivalence check stays undecided on it.
 set read_data_0 [flop {u_regs.u_core.read_data[0]$_DFF_P_}]
+set read_gate [$block findInst {u_regs.u_core.u_read_gate.u_icg}]
+if {$read_gate eq "NULL"} {
+    utl::error FLW 975 "ECO: no read clock gate u_regs.u_core.u_read_gate.u_icg in the 1.0 layout"
+}
+set read_load [pin_net $read_gate ENA]
+while {1} {
+    set driver [$read_load getFirstOutput]
+    if {$driver eq "NULL"} {
+        utl::error FLW 976 "ECO: [$read_load getName] has no driver"
+    }
+    if {![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
+        break
+    }
+    set read_load [pin_net [$driver getInst] A]
+}
+utl::info FLW 977 "ECO: read clock gate enable taken from [$read_load getName]"
 set core_step_0 [gate eco1_filter_read_b INVx1_ASAP7_75t_R Y [dict create A [qn {u_regs.u_core.read_step[0]$_DFFE_PP_}]]]
 set not_counter [gate eco1_filter_read_c NAND2x1_ASAP7_75t_R Y [dict create \
     A $core_step_0 B [qn {u_regs.u_core.read_step[1]$_DFFE_PP_}]]]
 set read_enable_n [gate eco1_filter_read_d NAND2x1_ASAP7_75t_R Y [dict create A $read_filter B $not_counter]]
 set read_enable [gate eco1_filter_read_e INVx1_ASAP7_75t_R Y [dict create A $read_enable_n]]
-set enable_live [gate eco1_filter_read_a AND2x2_ASAP7_75t_R Y [dict create A $enable_q B $core_reset_n]]
+set enable_live [gate eco1_filter_read_a AND3x1_ASAP7_75t_R Y [dict create \
+    A $enable_q B $core_reset_n C $read_load]]
 move_sink [$read_data_0 findITerm D] [gate eco1_filter_read AO22x1_ASAP7_75t_R Y [dict create \
     A1 [pin_net $read_data_0 D] A2 $read_enable_n B1 $read_enable B2 $enable_live]]
 
