@@ -306,6 +306,10 @@ while {1} {
     set read_load [pin_net [$driver getInst] A]
 }
 utl::info FLW 977 "ECO: read clock gate enable taken from [$read_load getName]"
+
+# The enable is a crossing path with little setup slack at the gate, so the
+# tap takes a buffer of its own and adds only that buffer's pin to its load.
+set read_load [gate eco1_read_load BUFx2_ASAP7_75t_R Y [dict create A $read_load]]
 set core_step_0 [gate eco1_filter_read_b INVx1_ASAP7_75t_R Y [dict create A [qn {u_regs.u_core.read_step[0]$_DFFE_PP_}]]]
 set not_counter [gate eco1_filter_read_c NAND2x1_ASAP7_75t_R Y [dict create \
     A $core_step_0 B [qn {u_regs.u_core.read_step[1]$_DFFE_PP_}]]]
