@@ -153,18 +153,134 @@ after its power check) passed ``rebuilt`` (5 of 5), ``equiv``, ``bench``
 (19 of 19), ``coverage`` and ``power``, and failed ``design`` on the
 sign-off limit of 12 bench runs, which the folded bench mends.
 
+The 1.1 bench gained three checks of the record filter (section 7.3 of the
+Interface specification), all made at the end of each test:
+
+- each FILTER write switches the clean records once, in stream order, and no
+  clean record keeps the old value from the write's B handshake on;
+- a FILTER read returns the new value when its AR handshake comes at or after
+  the B handshake and the old one when its R handshake comes before the later
+  of the AW and W handshakes (the bench had allowed either at an AR handshake
+  on the B handshake, and from the earlier of AW and W);
+- a FILTER write cut by ``axil_rst_n`` after both handshakes is either carried
+  out, and then holds for every record and read from the end of the AXI
+  reset, or not carried out at all. ``filter_registers`` cuts six such writes
+  with ``bready`` held low and two with only the AW or only the W handshake
+  done, which must change nothing.
+
+``filter_registers`` also sends one record of each flag with ENABLE set,
+since the longer test moved the random sequence and ``eco1_drops_flagged``
+was no longer caught by it. Two of the seven 1.0-style checks could not fail
+as written. With ENABLE left set after a core reset the bench waited for
+clean records that never came and counted no drop, so the checks after a
+core reset and after a refused write now also count records never delivered.
+A second clear started as the first ended kept CONTROL.CLEAR at 1, so the
+polling loop waited through both; the clear with the write-back must now end
+within 322 cycles of its B handshake.
+
+Every check was seen to fail once on a bad input, as the following table
+shows. The bad inputs are temporary changes to a copy of
+``build/eco1/src/rtl``, each selected by a plusarg (``+fault_...``), and each
+run is one test of the simulator as the tool include calls it. Three of them
+are kept as ``tests/faults/eco1_bench_split_switch.patch``,
+``eco1_bench_read_late.patch`` and ``eco1_bench_cut_late.patch``, and fail
+the folded runs that hold their tests. Without a fault, ``filter_toggle``,
+``filter_stall`` and ``filter_registers`` pass, and each of the six planted
+faults of the filter and ID still fails the run named for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 14 34
+
+   * - Check
+     - Bad input
+     - Test run
+     - Failing message
+   * - write switches records once, in stream order
+     - records of odd connections take ENABLE 6 cycles late
+     - ``filter_toggle``
+     - record 3328 dropped (last beat at 19576) with the value before FILTER
+       write 419 of 0 (AW 19571, W 19575, B 19587), after record 3327 (last
+       beat at 19572) took its new value
+   * - switch no later than the B handshake
+     - records take ENABLE 12 cycles late
+     - ``filter_toggle``
+     - record 235 sent (last beat at 1505), but FILTER write 22 of 1 (AW
+       1495, W 1499, B 1505) was in force
+   * - FILTER read by the exact rule
+     - a FILTER read returns ENABLE as it was 6 cycles before; the previous
+       bench passes it
+     - ``filter_toggle``
+     - read of 0014: ENABLE reads 1, expected 0 (AR 2357, R 2363; FILTER
+       write 43 of 0 (AW 2351, W 2351, B 2357))
+   * - write cut by ``axil_rst_n`` after both handshakes
+     - the record path holds ENABLE from the fall of ``axil_rst_n`` to 40
+       cycles after its rise
+     - ``filter_registers``
+     - record 240 dropped (last beat at 3742), but FILTER write 7 of 0 (AW
+       3713, W 3715, cut by the AXI reset ending 3728) was in force
+   * - write cut with one handshake done
+     - the AXI reset issues a write with its AW handshake only, with the
+       held data of an earlier write
+     - ``filter_registers``
+     - read of 0014: 00000000 resp 0, expected 00000001 resp 0 (cycle 7230)
+   * - ready low at the queue threshold
+     - the queue stop is ignored while ENABLE is set
+     - ``filter_stall``
+     - s_axis_tready rose with the event queue at its threshold and
+       evt_ready low
+   * - ready high with 95 stored
+     - stop threshold 95 records instead of 96
+     - ``filter_stall``
+     - s_axis_tready low with 95 records in the event queue store
+   * - clean records dropped after a core reset
+     - ENABLE not cleared by the core reset
+     - ``filter_registers``
+     - clean records dropped after a core reset: 0 dropped, 72 not delivered
+   * - clean records dropped after a refused write
+     - a FILTER write in the sweep still raises the request, and ENABLE
+       takes it
+     - ``filter_registers``
+     - clean records dropped after FILTER writes refused with SLVERR: 0
+       dropped, 71 not delivered
+   * - second clear by a read-modify-write
+     - a CLEAR written while a clear runs starts another at its end
+     - ``filter_registers``
+     - CLEAR written back while a clear ran was carried out: the clear ended
+       520 cycles after its B handshake, limit 322
+   * - FILTER write response
+     - the core answers a FILTER write with DECERR
+     - ``filter_registers``
+     - FILTER write of ffffffff strobe 1110: resp 3, expected 0
+   * - clear that does not end
+     - the clear waits for a drain that never comes while ENABLE is set
+     - ``filter_registers``
+     - clear with ENABLE set did not end
+   * - dropped branch of the end-of-run audit
+     - every 64th record is dropped if clean, whatever ENABLE is
+     - ``filter_toggle``
+     - record #64 conn 906 ... class 0 ... flags: dropped, last beat at
+       edge 626
+   * - flagged record sent with ENABLE set
+     - ``tests/faults/eco1_drops_flagged.patch``
+     - ``registers,filter_registers``
+     - 1 flagged records not delivered with ENABLE 1, first #92 conn 30 ...
+       flags: PATTERN
+
+In every run the six cut writes were carried out, so the outcome in which a
+cut write is not carried out has not been seen on the design.
+
 The following were not done or not seen to fail:
 
 - the release runs of 1.1: ``make signoff`` in a fresh clone and the release
   bars on the ECO configuration, and a finished whole sign-off run of the
   ECO configuration with ``--record``;
 - ``make check-lef`` and ``make check-model`` on the 1.1 views;
-- in the 1.1 bench: no check that each write switches records once in stream
-  order (section 7.3), FILTER reads are judged by a rule looser than that of
-  section 7.3, and no run cuts a FILTER write with ``axil_rst_n``;
-- seven bench checks have not been seen to fail on a bad input: ready low at
-  the queue threshold, ready high with 95 stored, clean records dropped after
-  a core reset or a refused write, a second clear started by a
-  read-modify-write, the FILTER write response, a clear that does not end, and
-  the dropped-record branch of the end-of-run audit;
-- the four-state bench (``make bench-four-state``) on the 1.1 sources.
+- the half of the FILTER read rule that bounds the old value (a read whose R
+  handshake comes before the later of the AW and W handshakes) has no bad
+  input, since no causal design returns a value before it is written;
+- the four-state bench (``make bench-four-state``) on the 1.1 sources passes
+  11 of 12 runs. ``model_cases`` fails there, as it does on the 1.0 sources,
+  because each case file command is read one letter short (``clea`` at
+  line 18 of ``model_init_race.txt``); it passes in the sign-off simulator,
+  and the cause has not been found.
