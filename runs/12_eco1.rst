@@ -281,6 +281,6 @@ The following were not done or not seen to fail:
   input, since no causal design returns a value before it is written;
 - the four-state bench (``make bench-four-state``) on the 1.1 sources passes
   11 of 12 runs. ``model_cases`` fails there, as it does on the 1.0 sources,
-  because each case file command is read one letter short (``clea`` at
-  line 18 of ``model_init_race.txt``); it passes in the sign-off simulator,
-  and the cause has not been found.
+  with ``unknown command clea`` at line 18 of ``model_init_race.txt`` and
+  like errors on every case file. It passes in the sign-off simulator, and
+  the cause has not been looked into.
