@@ -267,6 +267,13 @@ faults of the filter and ID still fails the run named for it.
      - 1 flagged records not delivered with ENABLE 1, first #92 conn 30 ...
        flags: PATTERN
 
+Sign-off's own bench run of the changed bench (``signoff run
+signoff/payload_verifier_eco1.toml --only lock,design,bench -j 4``, at commit
+``7acb480``) passed all 12 runs::
+
+    PASS  bench        16 of 16 items passed, 2286 s
+    figures: bench_throughput_gbps=256 bench_verdict_latency_cycles=9
+
 In every run the six cut writes were carried out, so the outcome in which a
 cut write is not carried out has not been seen on the design.
 
