@@ -210,10 +210,12 @@ Abstract                 ``views/release_1.1/payload_verifier.lef``. The same
                          SIGNAL``.
 Timing models            ``views/release_1.1/payload_verifier_*.lib``, with the
                          cell name and pins of 1.0. Data-pin tables differ
-                         from 1.0's by at most 7.3 ps at SS and 6.7 ps at FF
-                         (on ``scan_out``); the minimum period of ``axil_clk``
-                         rises from 820 ps to 869 ps at SS, against its
-                         2,000 ps period.
+                         from 1.0's by at most 12.9 ps at SS and 6.9 ps at FF
+                         (``scan_out[5]`` from ``axil_clk``, a shift-mode
+                         path with a 5.0 ns budget); the minimum period of
+                         ``axil_clk`` rises from 820 ps to 867 ps at SS and
+                         from 431 ps to 444 ps at FF, against its 2,000 ps
+                         period. That of ``clk`` is unchanged.
 Port timing              budgets, clock insertion (``clk`` 258 ps, ``axil_clk``
                          166 ps at SS) and the 50 ps pin skew allowance are
                          unchanged

@@ -36,7 +36,8 @@ logic it adds is that of the patched RTL, as corrections at the points where
   decode, and at those of read address bit 4 (not the counter address) one
   that makes it look like word 1 (CONTROL, bits 31:1 zero);
 - read data bit 0 of the core takes ENABLE for word 5 outside the counter
-  step, and the slave's response bits 1:0 give revision 2 for ID;
+  step, gated by the enable of the core's read clock gate, and the slave's
+  response bits 1:0 give revision 2 for ID;
 - the ENABLE flop (``u_regs.u_core.filter_enable``), on ``write_acked``'s
   clock leaf and scan enable, loaded from the held write data under the
   core's write take, word 5 and ``wstrb[0]``, and cleared by the core reset;
@@ -55,6 +56,15 @@ between ``write_acked`` and the slave's ``write_request``. Only the nets that
 lost or gained a pin are routed again, incrementally. ``clk`` and
 ``axil_clk`` become ``USE CLOCK`` pins.
 
+The gate on read data bit 0 came after the first ECO of this run. Without
+it the bit's D took ENABLE for word 5 also while the read clock gate was
+shut, where the patched RTL's D is 0. The two registers load the same
+values, but the equivalence check could not settle that one compare point
+and ended undecided. Tapped straight from the clock gate's enable logic, the
+new pin slowed that crossing enable path to +1.7 ps of setup at SS, so the
+tap takes a buffer of its own (``eco1_read_load``), and setup at SS is back
+to +34.0 ps.
+
 The 1.0 layout has no spare cells, so a metal-only ECO is not possible on it:
 every gate of the patch needs base layers. A base respin that is to allow
 metal-only ECOs needs spare cells placed after global placement, spread over
@@ -65,17 +75,17 @@ the tree builder), and the fill plan changed to leave them in place.
 3. Results
 ==========
 
-The ECO stage takes about 45 s on 8 threads. Its own figures, and those of
+The ECO stage takes about 35 s on 8 threads, and gives the same DEF on 4. Its own figures, and those of
 sign-off's ``frozen`` check, are the following.
 
 ==================================  ===========================================
 Figure                              ECO
 ==================================  ===========================================
-Cells added                         48: 39 of the patch, 9 hold buffers
+Cells added                         51: 40 of the patch, 11 hold buffers
 1.0 cells resized, moved, removed   0, 0, 0
-Nets routed again                   108
-Router violations                   0 after the fourth pass
-Fill                                71,875 fillers back in place, 58 under new
+Nets routed again                   112
+Router violations                   0 after the second pass
+Fill                                71,873 fillers back in place, 60 under new
                                     cells, gaps refilled
 Scan chains                         16 of 430 or 431 flops, 6,888 in all; the
                                     chain holding ``write_acked`` grew by one
@@ -87,19 +97,23 @@ The following table gives sign-off's slack before the ECO (run 11, release
 ===========  ======  ==============  ==============  ==============  ==============
 Mode         Corner  Setup, 1.0      Setup, 1.1      Hold, 1.0       Hold, 1.1
 ===========  ======  ==============  ==============  ==============  ==============
-func         SS      +35.50 ps       +35.50 ps       +19.79 ps       +19.25 ps
-func         TT      +138.38 ps      +136.99 ps      +12.06 ps       +10.71 ps
-func         FF      +180.23 ps      +180.56 ps      +4.63 ps        +4.96 ps
-shift        SS      +4.492 ns       +4.491 ns       +19.79 ps       +19.25 ps
+func         SS      +35.50 ps       +33.97 ps       +19.79 ps       +17.06 ps
+func         TT      +138.38 ps      +137.08 ps      +12.06 ps       +10.71 ps
+func         FF      +180.23 ps      +180.78 ps      +4.63 ps        +3.59 ps
+shift        SS      +4.492 ns       +4.489 ns       +19.79 ps       +17.06 ps
 shift        TT      +4.627 ns       +4.626 ns       +12.06 ps       +10.71 ps
-shift        FF      +4.699 ns       +4.700 ns       +4.63 ps        +4.96 ps
+shift        FF      +4.699 ns       +4.700 ns       +4.63 ps        +3.59 ps
 ===========  ======  ==============  ==============  ==============  ==============
 
-The worst setup path is a 1.0 path that the ECO does not touch. Before
-repair, on placement estimates for the new nets, the new ends missed hold by
-52 ps (core read data bit 0, from the read address) and 45 ps (ENABLE),
-since they cross from ``axil_clk`` to ``clk``, whose tree is about 90 ps
-later; the 9 hold buffers mend both.
+The worst setup path at SS is now a new one, from the held read address
+(``axil_clk``) to core read data bit 0, at +33.97 ps; the worst 1.0 path,
+which the ECO does not touch, keeps its +35.50 ps. The worst hold end at FF
+is also new: the held write data bit 0 to the ENABLE flop, at +3.59 ps,
+against +4.63 ps on a 1.0 input path before the ECO. Both are crossings from
+``axil_clk`` to ``clk``, whose tree is about 90 ps later, and carry the 50 ps
+pin skew allowance on top of the clock uncertainty. Before repair, on
+placement estimates for the new nets, two new ends missed hold, the worse by
+54 ps, and the 11 hold buffers mend both.
 
 4. Checks of release 1.1
 ========================
@@ -119,39 +133,33 @@ The project's own checks ran on the ECO layout with the following results.
 =========================================  ===========================================
 Check                                      Result
 =========================================  ===========================================
-Approved cells                             PASS, all 112,358 instances
-SLVT share                                 PASS
+Approved cells                             PASS, all 112,365 instances
+SLVT share                                 PASS, 4.1%
 Floorplan check on the final DEF           PASS, 16 chains of 430 to 431 flops hold
                                            all 6,888 scan flops
 Clock report at SS                         PASS, ``clk`` skew 27.7 ps, SRAM clock
                                            offset 9.1 ps, as in 1.0
 Scan shift simulation, 16 chains           PASS
 Four-state reset check                     PASS
-Equivalence with the 1.1 RTL               FAIL: undecided (no relation between the
-                                           registers found), also with the resets
-                                           named and after 2,372 s
+Equivalence with the 1.1 RTL               PASS, EQUIVALENT in 17 s with the 1.1
+                                           synthesis stages as hints
+LEF check of the 1.1 abstract              PASS, 0 faults
+Timing models against flat timing          PASS in both modes, worst 7.1 ps at SS
+                                           and 5.3 ps at FF (as in 1.0)
 =========================================  ===========================================
+
+On the first ECO netlist, without the gate on read data bit 0, the
+equivalence check ended undecided (exit 2) in every form that was tried: the
+1.1 stages as hints, the 1.0 stages added, the resets named, and the clock
+gates taken as enables. Its report left one compare point open, the core's
+read data bit 0 (section 2). The check ends NOT-EQUIVALENT (exit 1) on a
+copy of the final ECO netlist in which the ID bit 1 correction is an AND in
+place of an OR. ``tools/README.rst`` gives the tool's own terms.
 
 Before the depth of its repeater search was raised from 8 to 32, the
 floorplan check failed four chains on the final DEF of 1.0 and of the ECO
 alike, because routed hold repair strings more than eight buffers on some
 scan links; it had only run on the placed DEF before.
-
-The ECO configuration's whole sign-off run with the folded bench
-(``signoff run signoff/payload_verifier_eco1.toml --record``, started at
-commit ``c8b6b06``) had passed these checks when the session ended it,
-unfinished, after 100 minutes on a loaded machine::
-
-    PASS  lock, placement, size, structure, grid, parasitics, electrical,
-          slack, corners, design, frozen, crossings, lvs, rtl, exceptions,
-          clocks, constrained, sdc, macros
-
-Its bench, coverage, mutants, gatesim, power, ir, drc, goals, faults and
-record checks did not finish, and ``runs/signoff.csv`` has no row of the
-ECO configuration yet. An earlier whole run on the 15-run bench (stopped
-after its power check) passed ``rebuilt`` (5 of 5), ``equiv``, ``bench``
-(19 of 19), ``coverage`` and ``power``, and failed ``design`` on the
-sign-off limit of 12 bench runs, which the folded bench mends.
 
 The 1.1 bench gained three checks of the record filter (section 7.3 of the
 Interface specification), all made at the end of each test:
@@ -277,12 +285,57 @@ signoff/payload_verifier_eco1.toml --only lock,design,bench -j 4``, at commit
 In every run the six cut writes were carried out, so the outcome in which a
 cut write is not carried out has not been seen on the design.
 
+5. Release runs
+===============
+
+Commit ``e139c33`` was cloned twice beside the locked limits, each clone
+with an empty build folder (a link to its own folder under ``/var/cache``)
+and an empty home folder, and the two runs went side by side, the first
+with 8 cores and the second with 6. The first ran ``make signoff
+SIGNOFF_CORES=8 THREADS=8``. The second built the ECO (``make eco1
+eco1-synth eco1-views THREADS=8``) and ran ``signoff run
+signoff/payload_verifier_eco1.toml --release -j 6``, which took 189 minutes
+and ended as follows::
+
+    PASS  faults       7 of 7 items passed, 2233 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for payload_verifier_eco1: run once with --record, and commit it
+    figures: bench_throughput_gbps=256 bench_verdict_latency_cycles=9 synth_cells=29833 die_area_um2=31423
+      core_area_um2=29880 cell_area_um2=5756.9 wire_length_um=2.9925e+05 power_mw=60.122 period_ns=1
+      setup_slack_ns=0.033972 hold_slack_ns=0.003591 timed_endpoints=30102 exceptions=5 excepted_endpoints=8 max_delays_ns=3
+    SIGNOFF FAIL payload_verifier_eco1 (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+
+Every other check passed, among them ``frozen`` (5 of 5), ``goals`` (7 of
+7: 0 moved, 0 removed, 51 added, 112 nets routed again, die area, throughput
+and latency), ``rebuilt`` (5 of 5), ``equiv``, ``rtl``, ``drc``, ``lvs``,
+``ir`` (1.46% VDD, 1.68% VSS, estimates), ``mutants`` (29 of 30 and 18 of
+20) and ``coverage`` (99.785% lines, 99.11% branches). The record check
+keys its rows by configuration, so the ECO configuration needs rows of its
+own, and the run that recorded them (``--only`` with the checks that give the
+figures, and ``--record``, in the second clone) is given below as far as it
+went. The mutant ``pattern_checker.sv:360`` (``end_ctx`` stuck at 1 in
+``end_ctx == ctx``), which the 1.0 bench catches, survives the 1.1 bench in
+the control set.
+
+The ``make signoff`` run passed its 1.0 half: sign-off ended with SIGNOFF
+PASS (31 passed, with the record judged) and the 1.0 own checks passed. Its
+final DEF of 1.0 equals that of the main build, which holds release 1.0's;
+its 1.0 GDS has the same size and differs in 1,776 bytes, which the samples
+that were read place in the date fields of its records. Its ECO DEF equals
+that of the other clone and of the main build. Its 1.1 half (the ECO
+configuration's sign-off and the 1.1 own checks) had not finished when the
+session ended, and would meet the same record failure.
+
 The following were not done or not seen to fail:
 
-- the release runs of 1.1: ``make signoff`` in a fresh clone and the release
-  bars on the ECO configuration, and a finished whole sign-off run of the
-  ECO configuration with ``--record``;
-- ``make check-lef`` and ``make check-model`` on the 1.1 views;
+- a release run of 1.1 that passes: both release runs have to be run again
+  on a commit that holds the ECO configuration's rows of
+  ``runs/signoff.csv``, and the 1.1 half of ``make signoff`` in a fresh clone
+  has not finished;
+- a test that catches the mutant ``pattern_checker.sv:360`` with the 1.1
+  bench;
+- the bench faults were seen to fail in the four-state simulator only, and
+  the three kept ones are not entries of sign-off's ``faults`` check;
 - the half of the FILTER read rule that bounds the old value (a read whose R
   handshake comes before the later of the AW and W handshakes) has no bad
   input, since no causal design returns a value before it is written;

@@ -28,7 +28,7 @@ Run  Stage reached        WNS        TNS    Hold WNS   Overflow  DRC    Area    
 09   hand-off views       --         --     --         --        --     --          --
 10   GDS, release         +35.5 ps   0      +4.6 ps    0         0      14,741 um2  50%
 11   GDS, release 1.0     +35.5 ps   0      +4.6 ps    0         0      14,741 um2  50%
-12   ECO 1.1, GDS         +35.5 ps   0      +5.0 ps    --        0      --          50%
+12   ECO 1.1, release     +34.0 ps   0      +3.6 ps    --        0      --          50%
 ===  ===================  =========  =====  =========  ========  =====  ==========  ===========
 
 Run 01 is the flow through placement with ideal clocks, before any hold

@@ -13,18 +13,43 @@ with about 35,900 placed cells and ten SRAM macros.
 
 ## Status
 
-**Release 1.1 is in progress and not yet released.** It adds the FILTER
-register, the record filter and ID revision 2 (`doc/interface.rst`, section
-7.3) as an ECO on the routed 1.0 database (`flow/eco1.tcl`, `make eco1`),
-with the 1.0 RTL unchanged and the 1.1 RTL, model and bench as the patches
-of `eco/`. Run 12 (`runs/12_eco1.rst`) records the ECO and its sign-off
-figures: 48 cells added (9 of them hold buffers), no 1.0 cell moved,
-removed or resized, 108 nets routed again, setup +35.5 ps at SS and hold
-+4.96 ps at FF in both modes, with `frozen`, `equiv`, `rtl`, `slack`,
-`lvs`, `rebuilt` and `bench` passing in the ECO configuration
-(`signoff/payload_verifier_eco1.toml`). What stays open for 1.1 is listed
-under Open below; the release runs of 1.1 (`make signoff` in a fresh clone
-and `--release` on the ECO configuration) have not been run.
+**Release 1.1 is not yet signed off; its candidate is commit `e139c33`.**
+It adds the FILTER register, the record filter and ID revision 2
+(`doc/interface.rst`, section 7.3) as an ECO on the routed 1.0 database
+(`flow/eco1.tcl`, `make eco1`), with the 1.0 RTL unchanged and the 1.1 RTL,
+model and bench as the patches of `eco/`. In a fresh clone of that commit
+beside the locked limits, with an empty home folder, `signoff run
+signoff/payload_verifier_eco1.toml --release` passed 31 checks and failed
+`record` alone, because `runs/signoff.csv` had no rows for the ECO
+configuration (run 12, `runs/12_eco1.rst`). A second fresh clone ran `make
+signoff`: its 1.0 half ended with SIGNOFF PASS and every 1.0 own check
+passed, on a final DEF equal to release 1.0's, and its 1.1 half had not
+finished when the session ended. The rows of the ECO configuration are
+recorded by a sign-off run with `--record` (run 12), and both release runs
+have to be run again on the commit that holds them.
+
+The ECO adds 51 cells (11 of them hold buffers), moves, removes and resizes
+no 1.0 cell, and routes 112 nets again. The following table gives the 1.1
+figures that differ from 1.0's, from that release run of the ECO
+configuration at commit `e139c33`, and the project's own checks of the same
+ECO layout in the build folder of the main checkout.
+
+| Target | Limit | Release 1.1 | Source |
+|---|---|---|---|
+| Setup, SS with 5% OCV, both modes | >= 0 | +34.0 ps (func); +4.49 ns (shift) | sign-off `slack` |
+| Hold, SS and FF, both modes | >= 0 | +3.6 ps (FF); +17.1 ps (SS) | sign-off `slack` |
+| ECO goals: cells moved, removed, added; nets routed again | 0, 0, <= 200, <= 1,000 | 0, 0, 51, 112 | sign-off `goals`, `frozen` |
+| Frozen ports, pins, pin order, outline, 1.0 placement | unchanged | unchanged | sign-off `frozen` |
+| Planted faults of the ECO caught | all | 7 of 7 | sign-off `faults` |
+| Committed 1.1 views equal to a rebuild | all | 5 of 5 | sign-off `rebuilt` |
+| Equivalence of the ECO netlist with the 1.1 RTL | proved | EQUIVALENT | `make eco1-equivalence` |
+| Instances outside the approved list; SLVT share | 0; <= 25% | 0; 4.1% | `scripts/check_cells.tcl`, `scripts/slvt_share.tcl` on the ECO DEF |
+
+The other rows of the 1.0 table below hold at 1.1 in the same release run:
+throughput 256 Gb/s, verdict latency 10 cycles at most, the outline, DRC,
+LVS, routing, IR drop (1.46% VDD, 1.68% VSS, estimates), mutants (29 of 30
+and 18 of 20) and coverage (99.79% lines, 99.11% branches) on the 1.1
+sources.
 
 **Release 1.0 is commit `b68353d`.** A fresh clone of that commit beside
 the locked limits, with an empty home folder and an empty build folder, ran
@@ -32,8 +57,9 @@ the locked limits, with an empty home folder and an empty build folder, ran
 --release`. Both ended with SIGNOFF PASS (31 checks passed, with the 20
 planted faults, the outline goal, the committed views and the record
 judged; none open in the release bars), and every own check of `make
-signoff` passed (run 11, `runs/11_release.rst`). Later commits change
-documents only.
+signoff` passed (run 11, `runs/11_release.rst`). Later commits leave the
+1.0 RTL, constraints, layout scripts and views as they are, and the `make
+signoff` of run 12 rebuilt the 1.0 final DEF unchanged.
 
 The following table gives the targets of the requirements against the
 measured results, all from run 11: the rows of sign-off's checks from its
@@ -70,25 +96,38 @@ paths.
 
 Release 1.1:
 
-- The release runs of 1.1 have not been run: `make signoff` in a fresh
-  clone beside the lock (both configurations and every own check) and
-  `signoff run signoff/payload_verifier_eco1.toml --release`. The whole
-  sign-off run of the ECO configuration with the folded bench did not
-  finish (its faults, mutants, gatesim, drc, goals and record are not yet
-  judged), and `runs/signoff.csv` has no row for it.
-- The project's own equivalence check of the ECO netlist with the 1.1 RTL
-  (`make eco1-equivalence`) ends undecided (exit 2, no relation between the
-  registers found within its budget, also with the resets named), so it
-  fails. The check proves the 1.0 routed netlist in 20 s. Sign-off's
-  `equiv` (against the 1.1 synthesis) and `rtl` (against the 1.1 RTL) pass
-  on the ECO netlist.
-- The 1.1 bench leaves some of its own checks not yet seen to fail on a bad
-  input, and does not exercise a FILTER write cut by a register reset
-  (`runs/12_eco1.rst`, section 4).
+- Not signed off. `runs/signoff.csv` needs the ECO configuration's rows
+  (`signoff run signoff/payload_verifier_eco1.toml --record`), and then both
+  release runs, `make signoff` in a fresh clone beside the lock and
+  `--release` on the ECO configuration, must pass on one commit. At
+  `e139c33` the release run failed `record` alone, and the 1.1 half of
+  `make signoff` did not finish.
+- The control set of the mutation run on the 1.1 sources catches 18 of 20
+  (1.0: 19 of 20). The new survivor, `pattern_checker.sv:360`
+  (`end_ctx` stuck at 1 in `end_ctx == ctx`), is caught by the 1.0 bench and
+  not by the 1.1 bench, whose folded runs and longer tests change the random
+  sequences. It needs a better test, which has not been written.
+
+- In every bench run the FILTER writes cut by `axil_rst_n` after both
+  handshakes were carried out, so the outcome in which such a write is
+  dropped has never been seen on the design. A write cut with only one
+  handshake done must change nothing, which is the bench's reading of the
+  specification, since section 7.3 speaks only of complete writes.
+- The half of the FILTER read rule that requires the old value (an R
+  handshake before the later of the AW and W handshakes) has no bad input.
+  The bad inputs that the new and the seven older 1.1 checks were seen to
+  fail on were run in the four-state simulator only (`runs/12_eco1.rst`,
+  section 4).
+- The four-state bench (`make bench-four-state`) passes 11 of 12 runs on the
+  1.1 sources. `model_cases` fails there with `unknown command clea` on every
+  case file, as it does on the 1.0 sources, and passes in the sign-off
+  simulator. The cause has not been looked into.
 - The 1.0 bench counted a one-beat segment taken at the edge where a clear
   ends in the counter epoch before the clear. No 1.0 run reached that case;
   the 1.1 bench patch counts it after the clear.
-- `make check-lef` and `make check-model` were not run on the 1.1 views.
+- The three kept bench faults (`tests/faults/eco1_bench_*.patch`) fail their
+  runs in the four-state simulator and are not entries of sign-off's
+  `faults` check.
 
 Release 1.0:
 
@@ -141,11 +180,12 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make final` | clock trees, routing, ECO stage, GDS |
 | `make margins` | endpoints near their setup and hold limits from the sign-off run, and the hold buffers by path kind |
 | `make eco-trial` | the ECO stage on a copy of the routed layout with planted setup and hold misses, timed by sign-off |
-| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks (approved cells, SLVT share, floorplan, clock skew and insertion, equivalence, scan shift simulation, four-state reset check, ECO trial, abstract and timing model checks, CRC mutant proof, margins) for release 1.0, then the 1.1 ECO, its views, the ECO configuration's sign-off run and its own checks (approved cells, SLVT share, floorplan, clock report, equivalence, scan shift simulation, four-state reset check) |
+| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks (approved cells, SLVT share, floorplan, clock skew and insertion, equivalence, scan shift simulation, four-state reset check, ECO trial, abstract and timing model checks, CRC mutant proof, margins) for release 1.0, then the 1.1 ECO, its views, the ECO configuration's sign-off run and its own checks (abstract and timing model checks of the 1.1 views, approved cells, SLVT share, floorplan, clock report, equivalence, scan shift simulation, four-state reset check) |
 | `make eco1` | release 1.1: the ECO on the routed 1.0 database, its final report, DEF, netlist and GDS (`build/layout/payload_verifier_eco1.*`) |
 | `make eco1-source`, `make eco1-synth` | the 1.1 sources (committed sources with the patches of `eco/`) in `build/eco1/src`, and their synthesis |
 | `make eco1-views` | the 1.1 hand-off views under `build/views_eco1`; the LEF and Liberty files are committed under `views/release_1.1/` (also built by `make views`) |
 | `make eco1-signoff` | the ECO configuration's sign-off run and its own checks |
+| `make eco1-check-lef`, `make eco1-check-model` | the checks of `make check-lef` and `make check-model` on the 1.1 views, against the ECO layout's flat timing |
 | `make views` | the hand-off views under `build/views`, from sign-off's extraction: database, GDS, LEF, netlists, SPEF, SDC of each mode, Liberty of each mode at SS and FF (listed in `doc/integration.rst`, section 8); the LEF and Liberty files are committed under `views/` |
 | `make check-lef`, `make check-model` | the abstract against the GDS, pin table and tracks; the models at a small top level against flat timing (`make view-reference` first) |
 | `make bench` | the testbench runs on the RTL |
@@ -159,7 +199,9 @@ at another `THREADS`, redoes nothing.
 Every planted fault of sign-off's `faults` check stands in
 `signoff/payload_verifier.toml`, with its patch or script in `tests/faults/`.
 `runs/10_release.rst` lists each with the item that caught it; run 11
-(`runs/11_release.rst`) caught them all again.
+(`runs/11_release.rst`) caught them all again. The seven faults of the 1.1
+ECO stand in `signoff/payload_verifier_eco1.toml`, each with the bench run
+or check that catches it.
 
 ## Documents
 
