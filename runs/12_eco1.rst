@@ -311,9 +311,11 @@ and latency), ``rebuilt`` (5 of 5), ``equiv``, ``rtl``, ``drc``, ``lvs``,
 ``ir`` (1.46% VDD, 1.68% VSS, estimates), ``mutants`` (29 of 30 and 18 of
 20) and ``coverage`` (99.785% lines, 99.11% branches). The record check
 keys its rows by configuration, so the ECO configuration needs rows of its
-own, and the run that recorded them (``--only`` with the checks that give the
-figures, and ``--record``, in the second clone) is given below as far as it
-went. The mutant ``pattern_checker.sv:360`` (``end_ctx`` stuck at 1 in
+own. A run to record them (``--only
+bench,size,placement,routing,power,slack,exceptions,record --record`` in the
+second clone) had passed ``placement``, ``size`` and ``slack`` and not
+finished when the session ended, so ``runs/signoff.csv`` still has no rows
+of the ECO configuration. The mutant ``pattern_checker.sv:360`` (``end_ctx`` stuck at 1 in
 ``end_ctx == ctx``), which the 1.0 bench catches, survives the 1.1 bench in
 the control set.
 

@@ -24,9 +24,9 @@ signoff/payload_verifier_eco1.toml --release` passed 31 checks and failed
 configuration (run 12, `runs/12_eco1.rst`). A second fresh clone ran `make
 signoff`: its 1.0 half ended with SIGNOFF PASS and every 1.0 own check
 passed, on a final DEF equal to release 1.0's, and its 1.1 half had not
-finished when the session ended. The rows of the ECO configuration are
-recorded by a sign-off run with `--record` (run 12), and both release runs
-have to be run again on the commit that holds them.
+finished when the session ended. A run to record the ECO configuration's
+rows had not finished either, so `runs/signoff.csv` has none yet, and both
+release runs have to be run again on the commit that holds them.
 
 The ECO adds 51 cells (11 of them hold buffers), moves, removes and resizes
 no 1.0 cell, and routes 112 nets again. The following table gives the 1.1
