@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all cells synth floorplan place cts grt route eco eco-trial eco1 eco1-source eco1-synth eco1-equivalence eco1-clocks eco1-floorplan eco1-signoff eco1-views eco1-view-reference eco1-check-lef eco1-check-model final views view-reference check-lef check-model picture signoff check-clocks equivalence equivalence-placed early check-floorplan check-cells slvt-share margins FORCE
+.PHONY: all cells synth floorplan place cts grt route eco eco-trial eco1 eco1-source eco1-synth eco1-equivalence eco1-clocks eco1-floorplan eco1-signoff eco1-views eco1-view-reference eco1-check-lef eco1-check-model final views base-views view-reference check-lef check-model picture signoff check-clocks equivalence equivalence-placed early check-floorplan check-cells slvt-share margins FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -304,7 +304,7 @@ $(VIEWS) &: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(VIEWS_SPEF)/SS.spef flo
 	$(call view_recipe,$(VIEWS_DIR),$(VIEWS_SPEF),$(LAYOUT_DIR),base,$(FINAL_DEF),$(FINAL_GDS),$(FINAL_NETLIST))
 	ls -l $(VIEWS)
 
-views: $(VIEWS)
+views base-views: $(VIEWS)
 
 # ----------------------------------------------------------------------------
 # View checks
@@ -443,7 +443,8 @@ ECO1_VIEWS_SIGNOFF = $(BUILD)/signoff/extracted_eco1
 ECO1_VIEWS_SPEF    = $(ECO1_VIEWS_SIGNOFF)/parasitics
 ECO1_VIEWS         = $(patsubst $(VIEWS_DIR)/%,$(ECO1_VIEWS_DIR)/%,$(VIEWS))
 
-$(ECO1_VIEWS_SPEF)/SS.spef $(ECO1_VIEWS_SPEF)/TT.spef $(ECO1_VIEWS_SPEF)/FF.spef &: $(ECO1_DEF) $(ECO1_GDS)
+$(ECO1_VIEWS_SPEF)/SS.spef $(ECO1_VIEWS_SPEF)/TT.spef $(ECO1_VIEWS_SPEF)/FF.spef &: $(ECO1_DEF) $(ECO1_GDS) \
+        | $(STAMPS)/eco1_source.stamp
 	$(ECO1_SIGNOFF) --only parasitics --out $(ECO1_VIEWS_SIGNOFF) > $(BUILD)/layout/extracted_eco1.log 2>&1 \
 	    || { tail -20 $(BUILD)/layout/extracted_eco1.log; exit 1; }
 	@tail -1 $(BUILD)/layout/extracted_eco1.log
@@ -595,7 +596,7 @@ margins: $(FINAL_DEF)
 # include, on the routed netlist.
 SIGNOFF_STEPS = \
     "eco-trial:$(MAKE) --no-print-directory eco-trial" \
-    "check-lef:$(MAKE) --no-print-directory views check-lef" \
+    "check-lef:$(MAKE) --no-print-directory base-views check-lef" \
     "check-model:$(MAKE) --no-print-directory view-reference check-model" \
     "signoff:$(SIGNOFF) --out $(BUILD)/signoff/payload_verifier" \
     "check-cells:tclsh scripts/check_cells.tcl $(APPROVED_LIST) $(FINAL_DEF)" \
