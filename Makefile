@@ -512,7 +512,7 @@ ECO1_SIGNOFF = signoff run signoff/payload_verifier_eco1.toml -j $(SIGNOFF_CORES
 ECO1_SIGNOFF_STEPS = \
     "eco1-check-lef:$(MAKE) --no-print-directory eco1-check-lef" \
     "eco1-check-model:$(MAKE) --no-print-directory eco1-check-model" \
-    "eco1-signoff:$(ECO1_SIGNOFF) --out $(BUILD)/signoff/payload_verifier_eco1" \
+    "eco1-signoff:$(ECO1_SIGNOFF) $(RELEASE_BARS) --out $(BUILD)/signoff/payload_verifier_eco1" \
     "eco1-check-cells:tclsh scripts/check_cells.tcl $(APPROVED_LIST) $(ECO1_DEF)" \
     "eco1-slvt-share:tclsh scripts/slvt_share.tcl $(ECO1_DEF)" \
     "eco1-floorplan:$(MAKE) --no-print-directory eco1-floorplan" \
@@ -598,7 +598,7 @@ SIGNOFF_STEPS = \
     "eco-trial:$(MAKE) --no-print-directory eco-trial" \
     "check-lef:$(MAKE) --no-print-directory base-views check-lef" \
     "check-model:$(MAKE) --no-print-directory view-reference check-model" \
-    "signoff:$(SIGNOFF) --out $(BUILD)/signoff/payload_verifier" \
+    "signoff:$(SIGNOFF) $(RELEASE_BARS) --out $(BUILD)/signoff/payload_verifier" \
     "check-cells:tclsh scripts/check_cells.tcl $(APPROVED_LIST) $(FINAL_DEF)" \
     "slvt-share:tclsh scripts/slvt_share.tcl $(FINAL_DEF)" \
     "check-floorplan:$(MAKE) --no-print-directory check-floorplan" \
@@ -610,7 +610,11 @@ SIGNOFF_STEPS = \
     "margins:$(MAKE) --no-print-directory margins"
 
 # The floorplan and placed DEFs come first too, since a planted fault of
-# sign-off runs the floorplan check on them.
+# sign-off runs the floorplan check on them. With RELEASE=1 both
+# configurations' runs hold the release bars as well, so that one run of
+# make signoff in a fresh clone is the release run of 1.0 and 1.1.
+RELEASE_BARS = $(if $(RELEASE),--release)
+
 # Release 1.0 is built and signed off first, then the 1.1 ECO on its
 # database, with the 1.1 views ahead of the ECO configuration's run.
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(APPROVED_LIST) $(FLOORPLAN_DEF) $(PLACE_DEF)
