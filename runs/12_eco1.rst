@@ -285,6 +285,52 @@ signoff/payload_verifier_eco1.toml --only lock,design,bench -j 4``, at commit
 In every run the six cut writes were carried out, so the outcome in which a
 cut write is not carried out has not been seen on the design.
 
+The survivor of the 1.1 mutation run, ``pattern_checker.sv:360`` (``end_ctx``
+stuck at 1 in ``end_ctx == ctx`` of ``g_context[0].end_here``), takes the
+tail word out of the state clock enable of context 0. A tail word is the
+last word of a chunk that ends in the beat where the next chunk starts. Its
+compare reads the state as it was before the edge, so the mutant changes
+only the state that context 0 keeps after the chunk, and that state is never
+read. Contexts alternate at every chunk start, and each start loads its
+context from the seed at the edge before its first word. The next start of
+the same context is at least one beat after the tail word's beat, so its
+load comes at the tail word's edge or later, and at the same edge the load
+wins over the advance. The block's ports therefore do not change, and no
+test written from the Interface specification can catch the mutant, so no
+bench change was made for it.
+
+The mutant was applied by hand to copies of the 1.0 and 1.1 sources, as
+``tests/cases/pattern_end_ctx_stuck.patch`` gives it for ``rtl/``
+(``end_here = end_valid & (((ctx == 0) ? 1'b1 : end_ctx) == ctx)``). The
+following table gives the runs with the mutant.
+
+===============================  ===========================  ================================
+Bench and sources                Simulator                    Result with the mutant
+===============================  ===========================  ================================
+1.1 bench, 1.1 sources           four-state                   11 of 12 pass, ``model_cases``
+                                                              fails on its case files as
+                                                              without the mutant
+1.0 bench, 1.0 sources           four-state                   the same
+1.0 bench, 1.0 sources           Verilator, as sign-off       12 of 12 pass
+                                 builds the bench
+===============================  ===========================  ================================
+
+The 1.0 bench therefore does not catch the hand-made mutant either, and the
+statement of section 5 that it does rests on the mutation runs alone, whose
+lists of mutants were not read for this note. Without the mutant, the
+four-state runs of the 1.1 bench give the same result, 11 of 12 with
+``model_cases`` failing. A probe in a copy of the
+pattern checker reported any word or tail word of a context whose state had
+advanced on a tail word without a load since. It reported none in the twelve
+1.1 runs in the four-state simulator, which gave 4,805 tail words of context
+0, 1,319 of them at the edge of a load of the same context, nor in 48 more
+runs of six tests (``boundaries``, ``framing``, ``resets``,
+``backpressure``, ``ordering``, ``corruption``) with seeds 2 to 9, which gave
+12,638 and 3,316. Since ``model_cases`` stops at its case files in the
+four-state simulator, the probe also ran in the twelve 1.0 runs built with
+Verilator, where it reported none in 2,624 tail words of context 0, 718 of
+them at a load. The probe was not kept.
+
 5. Release runs
 ===============
 
@@ -334,8 +380,10 @@ The following were not done or not seen to fail:
   on a commit that holds the ECO configuration's rows of
   ``runs/signoff.csv``, and the 1.1 half of ``make signoff`` in a fresh clone
   has not finished;
-- a test that catches the mutant ``pattern_checker.sv:360`` with the 1.1
-  bench;
+- a test that catches the mutant ``pattern_checker.sv:360``, which changes
+  no port of the block (section 4). No proof of that was run, as was done for
+  ``crc32c_engine.sv:312``, so the mutation run still counts it as a
+  survivor;
 - the bench faults were seen to fail in the four-state simulator only, and
   the three kept ones are not entries of sign-off's ``faults`` check;
 - the half of the FILTER read rule that bounds the old value (a read whose R

@@ -104,9 +104,11 @@ Release 1.1:
   `make signoff` did not finish.
 - The control set of the mutation run on the 1.1 sources catches 18 of 20
   (1.0: 19 of 20). The new survivor, `pattern_checker.sv:360`
-  (`end_ctx` stuck at 1 in `end_ctx == ctx`), is caught by the 1.0 bench and
-  not by the 1.1 bench, whose folded runs and longer tests change the random
-  sequences. It needs a better test, which has not been written.
+  (`end_ctx` stuck at 1 in `end_ctx == ctx`), changes no port of the block:
+  the state that it leaves unadvanced is always loaded from the next seed
+  before it is read. Applied by hand, it passes the 1.0 bench in Verilator
+  and both benches in the four-state simulator, so no test was added
+  (`runs/12_eco1.rst`, section 4). It has no proof of equivalence.
 
 - In every bench run the FILTER writes cut by `axil_rst_n` after both
   handshakes were carried out, so the outcome in which such a write is
