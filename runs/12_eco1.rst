@@ -315,9 +315,11 @@ Bench and sources                Simulator                    Result with the mu
                                  builds the bench
 ===============================  ===========================  ================================
 
-The 1.0 bench therefore does not catch the hand-made mutant either, and the
-statement of section 5 that it does rests on the mutation runs alone, whose
-lists of mutants were not read for this note. Without the mutant, the
+The 1.0 bench therefore does not catch the hand-made mutant either. The
+1.0 mutation run never ran it: its list (``mutants.csv`` of the 1.0 half of
+``make signoff``) gives mutant 104 as set aside by sign-off's rule for
+changes that touch only RAM idle pins, unused reads, word order or scan
+mode, and redrawn. The 1.1 run did not set it aside. Without the mutant, the
 four-state runs of the 1.1 bench give the same result, 11 of 12 with
 ``model_cases`` failing. A probe in a copy of the
 pattern checker reported any word or tail word of a context whose state had
@@ -362,8 +364,8 @@ bench,size,placement,routing,power,slack,exceptions,record --record`` in the
 second clone) had passed ``placement``, ``size`` and ``slack`` and not
 finished when the session ended, so ``runs/signoff.csv`` still has no rows
 of the ECO configuration. The mutant ``pattern_checker.sv:360`` (``end_ctx`` stuck at 1 in
-``end_ctx == ctx``), which the 1.0 bench catches, survives the 1.1 bench in
-the control set.
+``end_ctx == ctx``), which the 1.0 mutation run set aside by rule and
+never ran, survives the 1.1 bench in the control set.
 
 The ``make signoff`` run passed its 1.0 half: sign-off ended with SIGNOFF
 PASS (31 passed, with the record judged) and the 1.0 own checks passed. Its

@@ -104,7 +104,8 @@ Release 1.1:
   `make signoff` did not finish.
 - The control set of the mutation run on the 1.1 sources catches 18 of 20
   (1.0: 19 of 20). The new survivor, `pattern_checker.sv:360`
-  (`end_ctx` stuck at 1 in `end_ctx == ctx`), changes no port of the block:
+  (`end_ctx` stuck at 1 in `end_ctx == ctx`), was set aside by sign-off's
+  rule in the 1.0 run and never ran there. It changes no port of the block:
   the state that it leaves unadvanced is always loaded from the next seed
   before it is read. Applied by hand, it passes the 1.0 bench in Verilator
   and both benches in the four-state simulator, so no test was added
