@@ -14,3 +14,18 @@ payload_verifier,setup_slack_ns,0.035504
 payload_verifier,synth_cells,29830
 payload_verifier,timed_endpoints,30098
 payload_verifier,wire_length_um,298435
+payload_verifier_eco1,bench_throughput_gbps,256
+payload_verifier_eco1,bench_verdict_latency_cycles,9
+payload_verifier_eco1,cell_area_um2,5756.93
+payload_verifier_eco1,core_area_um2,29879.9
+payload_verifier_eco1,die_area_um2,31422.8
+payload_verifier_eco1,excepted_endpoints,8
+payload_verifier_eco1,exceptions,5
+payload_verifier_eco1,hold_slack_ns,0.003591
+payload_verifier_eco1,max_delays_ns,3
+payload_verifier_eco1,period_ns,1
+payload_verifier_eco1,power_mw,60.1223
+payload_verifier_eco1,setup_slack_ns,0.033972
+payload_verifier_eco1,synth_cells,29833
+payload_verifier_eco1,timed_endpoints,30102
+payload_verifier_eco1,wire_length_um,299248
