@@ -2880,8 +2880,10 @@ module payload_verifier_tb;
     function automatic string_queue_t split_words(string line);
         string_queue_t words;
         string         word = "";
+        // The carriage return is given by its code. IEEE 1800 has no "\r"
+        // escape (section 5.9.1), so a simulator can read it as the letter r.
         for (int i = 0; i < line.len(); i++) begin
-            if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+            if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == 8'h0D) begin
                 if (word != "")
                     words.push_back(word);
                 word = "";
