@@ -333,6 +333,45 @@ four-state simulator, the probe also ran in the twelve 1.0 runs built with
 Verilator, where it reported none in 2,624 tail words of context 0, 718 of
 them at a load. The probe was not kept.
 
+``model_cases`` stopped at its case files in the four-state simulator, on
+the 1.0 and 1.1 sources alike, with ``unknown command clea`` at line 18 of
+``model_init_race.txt`` and like errors on every case file. The words of a
+case line are split on space, tab, newline and carriage return, and the
+bench wrote the carriage return as ``"\r"``. IEEE 1800 has no such escape:
+Table 5-1 (section 5.9.1) lists ``\n``, ``\t``, ``\\``, ``\"``, ``\v``,
+``\f``, ``\a`` and the octal and hex forms, and an escaped character not in
+the table is the character itself. The four-state simulator follows that
+and split ``clear`` into ``clea``, ``record`` into ``eco`` and ``d``, and so
+on, while Verilator takes ``"\r"`` as a carriage return as C does. A
+two-line probe printed 114 for ``"\r"`` in the four-state simulator and 13
+in Verilator. The fault is the bench's, and the bench now compares with the
+byte code ``8'h0D``, which means the same in both. The bench patch of
+``eco/`` still applies (three hunks move by two lines), so the 1.1 bench
+takes the fix unchanged.
+
+The following table gives the four-state runs before and after the fix.
+The runs before it used a copy of each bench with the old comparison.
+
+===========================================  ====================  ====================
+Run                                          Before the fix        After the fix
+===========================================  ====================  ====================
+``make bench-four-state``, 1.0 sources       11 of 12 pass         12 of 12 pass
+``make bench-four-state``, 1.1 sources       11 of 12 pass         12 of 12 pass
+``model_cases``, case files with CRLF ends   FAIL, 1.0             PASS, 1.0 and 1.1
+``model_cases``, S1 expected as in_order     not run               FAIL, 1.0 and 1.1
+===========================================  ====================  ====================
+
+The last two rows ran on copies of the case files in the build folder,
+given with ``+case_folder``. On the bad copy the run failed as it should::
+
+    BENCH ERROR 6299 cycle 3149 [section 6.3] model_init_race.txt:61: segment S1 record #431 conn 4 seq 2f000000 off 90000000 len 64 class 4 bad 0 rsv 0 flags:, expected class 0
+    BENCH FAIL
+
+With the hand-made mutant ``pattern_checker.sv:360``, ``model_cases`` now
+passes in the four-state simulator on both sources, as the 1.0 bench did in
+Verilator. The changed bench was not built in Verilator, so sign-off's bench
+check has not run on it.
+
 5. Release runs
 ===============
 
@@ -391,8 +430,6 @@ The following were not done or not seen to fail:
 - the half of the FILTER read rule that bounds the old value (a read whose R
   handshake comes before the later of the AW and W handshakes) has no bad
   input, since no causal design returns a value before it is written;
-- the four-state bench (``make bench-four-state``) on the 1.1 sources passes
-  11 of 12 runs. ``model_cases`` fails there, as it does on the 1.0 sources,
-  with ``unknown command clea`` at line 18 of ``model_init_race.txt`` and
-  like errors on every case file. It passes in the sign-off simulator, and
-  the cause has not been looked into.
+- the bench with the carriage return fix (section 4) has not been built in
+  the sign-off simulator, and sign-off's bench check has not run on it. The
+  four-state bench passes 12 of 12 runs with it on the 1.0 and 1.1 sources.

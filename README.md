@@ -121,10 +121,14 @@ Release 1.1:
   The bad inputs that the new and the seven older 1.1 checks were seen to
   fail on were run in the four-state simulator only (`runs/12_eco1.rst`,
   section 4).
-- The four-state bench (`make bench-four-state`) passes 11 of 12 runs on the
-  1.1 sources. `model_cases` fails there with `unknown command clea` on every
-  case file, as it does on the 1.0 sources, and passes in the sign-off
-  simulator. The cause has not been looked into.
+- `model_cases` failed in the four-state simulator with `unknown command
+  clea` on every case file, on the 1.0 and 1.1 sources. The bench wrote the
+  carriage return as `"\r"`, which is not an escape of IEEE 1800 (section
+  5.9.1), so that simulator took it as the letter r and split words on it.
+  The bench now gives the byte code (`8'h0D`), and the four-state bench passes
+  12 of 12 runs on both sources (`runs/12_eco1.rst`, section 4). The changed
+  bench has not been built in the sign-off simulator, so sign-off's bench
+  check has not run on it.
 - The 1.0 bench counted a one-beat segment taken at the edge where a clear
   ends in the counter epoch before the clear. No 1.0 run reached that case;
   the 1.1 bench patch counts it after the clear.
