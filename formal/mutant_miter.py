@@ -20,7 +20,7 @@ cut_wires    = os.environ.get("MITER_CUTS", "").split()
 zero_inputs  = os.environ.get("MITER_ZERO", "").split()
 clock_name   = os.environ.get("MITER_CLOCK", "clk")
 reset_name   = os.environ.get("MITER_RESET", "rst")
-observer     = os.environ.get("MITER_OBSERVER", "")
+observers    = os.environ.get("MITER_OBSERVERS", "").split()
 box_file     = os.environ["MITER_BOXES"]
 out_prefix   = os.environ["MITER_OUT"]
 
@@ -219,7 +219,7 @@ if not mutant_files:
 
 # Properties bound into the design copy are lemmas proved on the design
 # alone, and hold here as assumptions. Their own flops have no twin.
-elaborate(design_files, "design_copy", "assume" if observer else "remove")
+elaborate(design_files, "design_copy", "assume" if observers else "remove")
 elaborate(mutant_files, "mutant_copy", "remove")
 
 run("design -reset")
@@ -238,6 +238,11 @@ miter = design.top_module()
 # themselves start at zero, so that twins can be proved equal in every
 # cycle. Flop names of the two copies match, except for the serial number
 # of memory flops. The miter names its two instances gold and gate.
+def is_observer(key):
+    instance = re.match(r"(?:\$driver\$)?(\w+)\.", key)
+    return instance is not None and instance.group(1) in observers
+
+
 def flop_copy(cell_name):
     match = re.fullmatch(r"(?:\$flatten)?\\(gold|gate)\.(.*?)(?:\$\d+)?", cell_name)
     if match is None:
@@ -251,7 +256,7 @@ for cell in miter.cells_.values():
     if not is_flop(cell):
         continue
     copy, key = flop_copy(cell.name.str())
-    if observer and copy == "gold" and key.startswith(observer):
+    if copy == "gold" and is_observer(key):
         continue
     table = design_flops if copy == "gold" else mutant_flops
     if key in table:
