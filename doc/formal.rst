@@ -1,9 +1,9 @@
-====================================================
-Cairngorm-PV surviving CRC mutant: equivalence proof
-====================================================
+==================================================
+Cairngorm-PV surviving mutants: equivalence proofs
+==================================================
 
-1 Mutant
-========
+1 CRC engine mutant
+===================
 
 The CRC-32C engine (``rtl/crc32c_engine.sv``) keeps one expected remainder
 per chunk context. The stamp CRC enters a three-stage pipeline that carries
@@ -62,9 +62,10 @@ x values        unreachable branches of full cases take the other input;
                 both copies
 ==============  ==============================================================
 
-A cut point gives both copies the same free value in every cycle, which
-allows more behaviour than the design has, so a proof with the cuts holds
-without them. The cuts remove the CRC tree, the pattern checker and the
+The cuts in the table are those of the CRC engine proof, and section 5.2
+gives those of the pattern checker proof. A cut point gives both copies the
+same free value in every cycle, which allows more behaviour than the design
+has, so a proof with the cuts holds without them. The cuts remove the CRC tree, the pattern checker and the
 payload data from the model.
 
 2.2 Lemmas and miter
@@ -115,7 +116,9 @@ consecutive cycles (``back_to_back``) and a context 1 compare read
 Every result holds under the following assumptions and no others.
 
 * Both designs are in one common, arbitrary state in the first cycle, and
-  ``rst`` (the core reset from the synchronizer) is high in it. After that
+  ``rst`` (the core reset from the synchronizer) is high in it. Note that
+  the start value is shown in the first cycle only: a flop with an enable
+  that is not enabled in that cycle holds zero from the second cycle on. After that
   ``rst`` is free, so resets may come at any time. The cycles before the
   first core reset are not covered, because there the mutant may already
   change the context 1 register and, through it, the records that the
@@ -135,28 +138,36 @@ segment length, and the induction step of ``read_after_write`` fails.
 The commands are given in the following table. Each writes its files under
 ``build/formal/NAME``, where NAME is the patch file without its extension.
 
-==============================  ==============================================
-Command                         Result
-==============================  ==============================================
-``make prove-crc-mutant``       lemmas, then miter, for ``CRC_MUTANT`` (the
-                                surviving mutant by default); fails if either
-                                fails
-``make crc-lemmas``             lemmas by k-induction at ``LEMMA_DEPTH`` (10)
-                                and the covers
-``make crc-miter``              miter: signal correspondence, bounded search
-                                (24 cycles or 60 s), PDR for ``MITER_PDR_S``
-                                (420 s)
-``make prove-crc-mutant-bad``   the miter for
-                                ``tests/cases/crc_direct_any_context.patch``,
-                                which drops the context compare from
-                                ``direct``; passes only if the miter finds a
-                                difference
-==============================  ==============================================
+==================================  ==========================================
+Command                             Result
+==================================  ==========================================
+``make prove-crc-mutant``           lemmas, then miter, for ``CRC_MUTANT``
+                                    (the surviving mutant by default); fails
+                                    if either fails
+``make crc-lemmas``                 lemmas by k-induction at ``LEMMA_DEPTH``
+                                    (10) and the covers
+``make crc-miter``                  miter: signal correspondence, bounded
+                                    search (24 cycles or 60 s), PDR for
+                                    ``MITER_PDR_S`` (420 s)
+``make prove-crc-mutant-bad``       the miter for
+                                    ``tests/cases/crc_direct_any_context.patch``,
+                                    which drops the context compare from
+                                    ``direct``; passes only if the miter
+                                    finds a difference
+``make prove-pattern-mutant``       lemmas, then miter, for
+                                    ``PATTERN_MUTANT`` (the pattern checker
+                                    survivor by default)
+``make pattern-lemmas``,            the two steps of the pattern checker
+``make pattern-miter``              proof, with the same engines and budgets
+``make prove-pattern-mutant-bad``   the miter for ``PATTERN_BAD_MUTANT``
+                                    (section 5.4); passes only if the miter
+                                    finds a difference
+==================================  ==========================================
 
 An undecided proof fails its step.
 
-4 Results
-=========
+4 Results of the CRC engine proof
+=================================
 
 The surviving mutant is equivalent to the design at the ports of
 ``chunk_datapath``, and so at the ports of ``payload_verifier``, under the
@@ -199,3 +210,127 @@ The following were tried first and did not decide the mutant.
 
 The proof does not cover ``XBAR_BYTES = 16``, scan shifting, or segments
 that break the rules of the interface specification.
+
+5 Pattern checker mutant
+========================
+
+5.1 Mutant
+----------
+
+The pattern checker (``rtl/pattern_checker.sv``) keeps a 31-bit PRBS state
+per chunk context. A seed load, a main word and a tail word of the context
+clock the state, and a load wins over the advance at the same edge. The
+compare of a word reads the state before the edge. The survivor of release
+1.1 holds ``end_ctx`` at 1 in ``end_here`` of context 0 (line 360,
+``tests/cases/pattern_end_ctx_stuck.patch``), which makes ``end_here`` of
+context 0 zero. The state of context 0 then no longer advances at its own
+tail word. A tail word is the last word of its chunk, and the next read of
+that state is a word of the next context 0 chunk, whose seed is loaded at
+the tail word's edge or later. The pattern checker is the same in releases
+1.0 and 1.1, so the proof serves both.
+
+5.2 Cuts
+--------
+
+The two copies are compared at the ports of ``chunk_datapath``, as in
+section 2.1, with the cuts in the following table. None of the cut wires is
+in the fan-out of the pattern checker, whose outputs reach only the report
+and ``idle`` through the stamp checker. Each therefore carries the same
+value in both copies, and a proof for every value holds for the real one.
+
+===================  ========================================================
+Cut                  Removed from the model
+===================  ========================================================
+``u_crc.remainder``  the CRC-32C tree of the main and tail words
+``main_data``        the rotator's main word data, and with it the stamp
+                     data, which is its low 128 bits at ``XBAR_BYTES = 32``
+``tail_data``        the rotator's tail word data
+===================  ========================================================
+
+The state registers, their clock gates, the seed path and the compare of
+both contexts stay in the model, so the payload data reaches the compare
+as a free value.
+
+5.3 Lemmas and assumptions
+--------------------------
+
+The assumptions are those of section 2.3, bound in by
+``formal/crc_context_props.sv``, whose lemmas are proved again with these
+cuts and help the induction. ``formal/pattern_context_props.sv`` adds the
+lemmas in the following table. Its ghost register ``stale`` is set from
+power-up and by a tail word of context 0 that comes without a main word of
+context 0, and cleared by a load of context 0. A reset leaves it, because
+the state has no reset. The ghost ``shadow`` updates as the mutant's state
+register does, from the design's own load and word signals.
+
+========================  ===================================================
+Lemma                     Statement
+========================  ===================================================
+``shadow_state``          the shadow equals the state of context 0 unless
+                          ``stale`` is set
+``stale_word``,           no main or tail word of context 0 while ``stale``
+``stale_end``             is set
+``stale_tail_pending``    no tail of context 0 pending while ``stale`` is set
+``stale_slot``            while ``stale`` is set the window slot is of
+                          context 1, a pending start of context 0, or of
+                          context 0 and issued with a first beat to come
+========================  ===================================================
+
+The covers ``stale_waits`` (a start of context 0 pending after a tail word
+of context 0) and ``stale_reloaded`` (a word of context 0 read after such a
+tail word and the next load) show that the lemmas do not hold vacuously.
+
+In the miter the shadow shows the state in the first cycle and holds zero
+until its first update, as the miter's own flops do, so it equals the
+mutant's register in every cycle. With the lemmas the miter needs no
+invariant over the state pair, only the equality of the other flop pairs.
+
+5.4 Results
+-----------
+
+The survivor is equivalent to the design at the ports of
+``chunk_datapath``, and so at the ports of ``payload_verifier``, under the
+assumptions of section 2.3. ``make prove-pattern-mutant`` passed in 205 s
+on two threads or fewer, with the figures in the following table.
+
+=================  ===========================  ================================
+Step               Engine                       Result
+=================  ===========================  ================================
+Lemmas             SymbiYosys, smtbmc with      25 properties,
+                   Yices, k-induction at        ``spare_overflow`` and the 5
+                   depth 10                     lemmas of section 5.3 proved,
+                                                11 s
+Covers             SymbiYosys, smtbmc with      all 4 reached, the pattern
+                   Yices, depth 30              covers in steps 9 and 10, 6 s
+Miter, reduction   ABC ``scorr``                3,212 latches to 850
+Miter, bounded     ABC ``bmc3``                 no difference in 10 cycles
+                                                after reset, 60 s (time limit)
+Miter, proof       ABC ``pdr``                  property proved, 84.6 s
+=================  ===========================  ================================
+
+The bad case is ``tests/cases/pattern_end_valid_stuck.patch``, which holds
+``end_valid`` at 1 in ``end_here`` of context 0, so that the state advances
+in every cycle in which the last tail word was of context 0.
+``make prove-pattern-mutant-bad`` passed in 457 s: the bounded search found
+no difference in 10 cycles within its 60 s, PDR found one at the ports in
+cycle 15 after reset after 365 s, and the miter step failed as it must.
+That leaves less margin to the PDR budget than the CRC case has, so on a
+loaded machine the bad case can end undecided, which fails the target.
+The same stuck-at in both contexts was not taken as the bad case, because
+it is expected to be equivalent too: context 1 then also advances at a tail
+word of context 0, which comes before the load of the next context 1 chunk
+or with its first word. That variant was not run. The survivor together
+with ``end_valid`` stuck at 1 in context 1 also failed the miter as it
+must (difference in cycle 34, 317 s of PDR).
+
+The following were tried first and did not decide the survivor.
+
+* The lemmas without ``shadow_state``: PDR was undecided after 420 s, with
+  the state pair equal only where ``stale`` is clear.
+* A shadow that holds its start value, unlike the miter's flops: undecided
+  after 240 s. A bounded search showed it apart from the mutant's register
+  in the second cycle.
+
+The proof does not cover ``XBAR_BYTES = 16``, where the words reach the
+compare two cycles later through their own delay registers, nor scan
+shifting.

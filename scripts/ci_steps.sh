@@ -30,8 +30,9 @@ step function signoff run signoff/payload_verifier.toml --only lock,design,bench
 step eco1-source make eco1-source
 step eco1-function signoff run signoff/payload_verifier_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1-function
 
-# Equivalence proof of the surviving CRC mutant
+# Equivalence proofs of the surviving mutants
 step formal make prove-crc-mutant
+step formal-pattern make prove-pattern-mutant
 
 # Flow through placement, with its own checks
 step place make place

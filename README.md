@@ -109,7 +109,10 @@ Release 1.1:
   the state that it leaves unadvanced is always loaded from the next seed
   before it is read. Applied by hand, it passes the 1.0 bench in Verilator
   and both benches in the four-state simulator, so no test was added
-  (`runs/12_eco1.rst`, section 4). It has no proof of equivalence.
+  (`runs/12_eco1.rst`, section 4). `make prove-pattern-mutant` proves it
+  equivalent to the design at the ports of the chunk datapath, under the
+  assumptions of the CRC mutant proof and for `XBAR_BYTES = 32` only
+  (`doc/formal.rst`, section 5).
 
 - In every bench run the FILTER writes cut by `axil_rst_n` after both
   handshakes were carried out, so the outcome in which such a write is
@@ -178,7 +181,7 @@ and the synthesis, layout, simulation and equivalence tools named in
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the ECO configuration's lock, design and bench checks on the 1.1 sources, the CRC mutant proof, the flow through placement with its own checks, equivalence of the placed netlist, and the early sign-off; ends with `ci: N passed, N failed` |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the ECO configuration's lock, design and bench checks on the 1.1 sources, the CRC and pattern checker mutant proofs, the flow through placement with its own checks, equivalence of the placed netlist, and the early sign-off; ends with `ci: N passed, N failed` |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make final` | clock trees, routing, ECO stage, GDS |
 | `make margins` | endpoints near their setup and hold limits from the sign-off run, and the hold buffers by path kind |
@@ -194,6 +197,7 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make bench` | the testbench runs on the RTL |
 | `make model` | the Murphi models (needs the `rumur` package; not in CI) |
 | `make prove-crc-mutant` | the equivalence proof of the surviving CRC mutant (Yosys, SymbiYosys, ABC; about a minute); `make prove-crc-mutant-bad` shows it failing on a mutant that is not equivalent |
+| `make prove-pattern-mutant` | the equivalence proof of the pattern checker survivor (about four minutes); `make prove-pattern-mutant-bad` shows it failing on a variant that is not equivalent (about eight minutes) |
 
 `build/` is the build folder. Every stage is redone when the content of its
 inputs changes. A copy of the checkout with its build folder, elsewhere or
@@ -215,5 +219,5 @@ or check that catches it.
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/integration.rst` | integration notes: pins, clocks and skew, port timing, resets, power, scan |
 | `doc/model_checking.rst` | the Murphi models |
-| `doc/formal.rst` | the equivalence proof of the surviving CRC mutant |
+| `doc/formal.rst` | the equivalence proofs of the surviving CRC and pattern checker mutants |
 | `runs/runs.rst` | the run table and a record of each run that decided something |
