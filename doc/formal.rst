@@ -290,8 +290,10 @@ invariant over the state pair, only the equality of the other flop pairs.
 
 The survivor is equivalent to the design at the ports of
 ``chunk_datapath``, and so at the ports of ``payload_verifier``, under the
-assumptions of section 2.3. ``make prove-pattern-mutant`` passed in 205 s
-on two threads or fewer, with the figures in the following table.
+assumptions of section 2.3. ``make prove-pattern-mutant`` passed in 234 s
+on two threads or fewer, at commit b72b8ac with its output folder removed
+first, with the figures in the following table. An earlier run of the same
+sources took 205 s, 84.6 s of it in PDR.
 
 =================  ===========================  ================================
 Step               Engine                       Result
@@ -299,13 +301,13 @@ Step               Engine                       Result
 Lemmas             SymbiYosys, smtbmc with      25 properties,
                    Yices, k-induction at        ``spare_overflow`` and the 5
                    depth 10                     lemmas of section 5.3 proved,
-                                                11 s
+                                                7 s
 Covers             SymbiYosys, smtbmc with      all 4 reached, the pattern
-                   Yices, depth 30              covers in steps 9 and 10, 6 s
+                   Yices, depth 30              covers in steps 9 and 10, 12 s
 Miter, reduction   ABC ``scorr``                3,212 latches to 850
 Miter, bounded     ABC ``bmc3``                 no difference in 10 cycles
                                                 after reset, 60 s (time limit)
-Miter, proof       ABC ``pdr``                  property proved, 84.6 s
+Miter, proof       ABC ``pdr``                  property proved, 106.9 s
 =================  ===========================  ================================
 
 The bad case is ``tests/cases/pattern_end_valid_stuck.patch``, which holds
