@@ -112,7 +112,10 @@ Release 1.1:
   (`runs/12_eco1.rst`, section 4). `make prove-pattern-mutant` proves it
   equivalent to the design at the ports of the chunk datapath, under the
   assumptions of the CRC mutant proof and for `XBAR_BYTES = 32` only
-  (`doc/formal.rst`, section 5).
+  (`doc/formal.rst`, section 5). Both mutant proofs share one weakness of
+  the miter: the common start state is shown in the first cycle only, and
+  a flop with an enable that is not enabled then holds zero afterwards
+  rather than its start value (`doc/formal.rst`, section 2.3).
 
 - In every bench run the FILTER writes cut by `axil_rst_n` after both
   handshakes were carried out, so the outcome in which such a write is
