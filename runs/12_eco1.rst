@@ -173,8 +173,12 @@ Interface specification), all made at the end of each test:
 - a FILTER write cut by ``axil_rst_n`` after both handshakes is either carried
   out, and then holds for every record and read from the end of the AXI
   reset, or not carried out at all. ``filter_registers`` cuts six such writes
-  with ``bready`` held low and two with only the AW or only the W handshake
-  done, which must change nothing.
+  with ``bready`` held low.
+- a FILTER write cut by ``axil_rst_n`` before both handshakes is dropped and
+  changes nothing, for records and reads alike, and a write after the AXI
+  reset finds no half of it held. ``filter_registers`` cuts six such writes,
+  two each with only the AW, only the W and neither handshake done (see
+  below).
 
 ``filter_registers`` also sends one record of each flag with ENABLE set,
 since the longer test moved the random sequence and ``eco1_drops_flagged``
@@ -189,10 +193,12 @@ within 322 cycles of its B handshake.
 Every check was seen to fail once on a bad input, as the following table
 shows. The bad inputs are temporary changes to a copy of
 ``build/eco1/src/rtl``, each selected by a plusarg (``+fault_...``), and each
-run is one test of the simulator as the tool include calls it. Three of them
+run is one test of the simulator as the tool include calls it. Six of them
 are kept as ``tests/faults/eco1_bench_split_switch.patch``,
-``eco1_bench_read_late.patch`` and ``eco1_bench_cut_late.patch``, and fail
-the folded runs that hold their tests. Without a fault, ``filter_toggle``,
+``eco1_bench_read_late.patch``, ``eco1_bench_cut_late.patch``,
+``eco1_bench_read_early.patch``, ``eco1_bench_cut_aw_only.patch`` and
+``eco1_bench_cut_w_only.patch``, and fail the folded runs that hold their
+tests. Without a fault, ``filter_toggle``,
 ``filter_stall`` and ``filter_registers`` pass, and each of the six planted
 faults of the filter and ID still fails the run named for it.
 
@@ -232,6 +238,27 @@ faults of the filter and ID still fails the run named for it.
        held data of an earlier write
      - ``filter_registers``
      - read of 0014: 00000000 resp 0, expected 00000001 resp 0 (cycle 7230)
+   * - write cut with only the AW handshake done, on the bench with six
+       cuts before both handshakes
+     - ``tests/faults/eco1_bench_cut_aw_only.patch``
+     - ``registers,filter_registers``
+     - [section 3.2/7.3] read of 0014: 00000001 resp 0, expected 00000000
+       resp 0 (cycle 26692)
+   * - write cut with only the W handshake done, on the same bench
+     - ``tests/faults/eco1_bench_cut_w_only.patch``; the bench before this
+       change passes it
+     - ``registers,filter_registers``
+     - [section 3.2/7.3] read of 0014: 00000001 resp 0, expected 00000000
+       resp 0 (cycle 27322)
+   * - FILTER read with its R handshake before the later of the AW and W
+       handshakes returns the old value
+     - ``tests/faults/eco1_bench_read_early.patch``; the bench before this
+       change passes it
+     - ``registers,filter_registers``
+     - [section 7.3/9.1] read of 0014: ENABLE reads 0, expected 1 (AR 21979,
+       R 21991; FILTER write 6 of 1 (AW 21429, W 21429, B 21435); R before
+       the later handshake of FILTER write 7 of 0 (AW 22035, W 21975, B
+       22041))
    * - ready low at the queue threshold
      - the queue stop is ignored while ENABLE is set
      - ``filter_stall``
@@ -282,8 +309,90 @@ signoff/payload_verifier_eco1.toml --only lock,design,bench -j 4``, at commit
     PASS  bench        16 of 16 items passed, 2286 s
     figures: bench_throughput_gbps=256 bench_verdict_latency_cycles=9
 
-In every run the six cut writes were carried out, so the outcome in which a
-cut write is not carried out has not been seen on the design.
+In every run the six writes cut after both handshakes were carried out, so
+for such writes the outcome in which a cut write is not carried out has not
+been seen on the design. The slave sends the request to the core at the
+``axil_clk`` edge after the later handshake, and its synchronized reset acts
+three edges after ``axil_rst_n`` falls, so a cut that keeps to the AXI rules
+is not expected to reach that outcome on this design.
+
+The bench before this change also cut two FILTER writes with only the AW or
+only the W handshake done, but it did not record which handshakes the slave
+had taken, and in the W-only cut the held address was that of ID, so a write
+completed from the held halves would have left ENABLE as it was. The test
+``filter_registers`` now cuts six FILTER writes before both handshakes, two
+each with only the AW, only the W and neither handshake done, once with
+ENABLE at 0 and once at 1. The write before each cut leaves FILTER in the
+held address (W only, neither) or the other value in the held data (AW
+only). The edges of these AXI resets come 0.05 ns after an ``axil_clk``
+edge, ahead of the master's drive, so that no valid is held into the edge
+after the fall and the handshakes that the bench records are the ones the
+slave took. The write with neither handshake is offered as one AXI reset
+ends, while the ready outputs are still low, and the next AXI reset falls
+three ``axil_clk`` edges later, before they rise.
+
+The Interface specification decides each of these outcomes. With neither
+handshake no transfer was accepted. With one handshake the transaction is
+outstanding, and an AXI reset drops it (section 3.2). Section 7.3 gives the
+outcome of complete writes only, and the bench takes a dropped write as not
+carried out, which is the only outcome in which the missing address or data
+has a value. After each cut, ENABLE must read as before, every record is
+judged against the old value by the scoreboard, which also checks the
+number and stream order of every record, and RECORDS must equal the records
+sent and dropped. A write then offers the missing half first (an ID write
+with W first after an AW-only cut, otherwise a FILTER write of the old value
+with AW first), so that a half kept through the reset would complete it,
+and ENABLE is read again. The run prints the count of each kind::
+
+    BENCH FILTER writes cut by an AXI reset before both handshakes: 2 with AW only, 2 with W only, 2 with neither
+
+The same test reads FILTER while a FILTER write has only its W or only its
+AW handshake done, the other coming 30 ``axil_clk`` cycles later, for the
+half of the read rule that requires the old value. A failing read now also
+names the write whose later handshake came after its R handshake. The run
+prints the reads that fell in that window::
+
+    BENCH FILTER reads with the R handshake between the AW and W handshakes of a FILTER write: 12 after AW, 12 after W
+
+The three new bad inputs of the table above are patches of the 1.1 copy of
+``axil_slave.sv``. ``eco1_bench_read_early.patch`` answers a FILTER read
+with the held write data while a write holds its W handshake and not its
+AW, which returns a value before it is written. ``eco1_bench_cut_aw_only``
+and ``eco1_bench_cut_w_only`` make the AXI reset issue a write that holds
+only one handshake, with the other half held from an earlier write. The
+bench before this change failed the AW-only fault and passed the other two.
+The write cut with neither handshake has no bad input of its own, since it
+shares its checks with the other cuts and no fault was found that lets the
+slave act on a write it never accepted.
+
+Each kept bench fault and each planted fault of the ECO was applied with
+``patch -p1`` to a copy of ``build/eco1/src`` and run in the four-state
+simulator on the run named for it. All twelve failed, the six planted
+faults on the runs that ``signoff/payload_verifier_eco1.toml`` names. The
+reads placed ahead of the cuts after both handshakes move the traffic, so
+``eco1_bench_cut_late.patch`` now first fails on another record::
+
+    BENCH ERROR 65357 cycle 32678 [section 7.3] record 253 dropped (last beat at 22640), but FILTER write 15 of 0 (AW 22623, W 22625, cut by the AXI reset ending 22638) was in force
+
+The
+whole 1.1 bench ran on the unmodified 1.1 sources before and after the
+change, and passed 12 of 12 runs both times::
+
+    make bench-four-state BUILD=build/after11 DESIGN_JSON=build/eco1/design.json THREADS=2
+
+Only ``registers,filter_registers`` changed its log, and the figures that
+sign-off records did not change, as the following table shows.
+
+===================================  ================================  ========  ========
+Run                                  Figure                            Before    After
+===================================  ================================  ========  ========
+``workload``                         ``throughput_gbps``               256.0     256.0
+``workload``                         ``verdict_latency_cycles``        9         9
+``registers,filter_registers``       ``verdict_latency_cycles``        9         9
+===================================  ================================  ========  ========
+
+The changed bench was not built in Verilator, so sign-off's bench check has
+not run on it.
 
 The survivor of the 1.1 mutation run, ``pattern_checker.sv:360`` (``end_ctx``
 stuck at 1 in ``end_ctx == ctx`` of ``g_context[0].end_here``), takes the
@@ -426,10 +535,11 @@ The following were not done or not seen to fail:
   ``crc32c_engine.sv:312``, so the mutation run still counts it as a
   survivor;
 - the bench faults were seen to fail in the four-state simulator only, and
-  the three kept ones are not entries of sign-off's ``faults`` check;
-- the half of the FILTER read rule that bounds the old value (a read whose R
-  handshake comes before the later of the AW and W handshakes) has no bad
-  input, since no causal design returns a value before it is written;
-- the bench with the carriage return fix (section 4) has not been built in
-  the sign-off simulator, and sign-off's bench check has not run on it. The
-  four-state bench passes 12 of 12 runs with it on the 1.0 and 1.1 sources.
+  the six kept ones are not entries of sign-off's ``faults`` check;
+- a FILTER write cut by ``axil_rst_n`` after both handshakes and not carried
+  out, which the design has not been seen to do, and a bad input for the
+  write cut with neither handshake done;
+- the bench with the carriage return fix (section 4) and the 1.1 bench with
+  the cuts before both handshakes have not been built in the sign-off
+  simulator, and sign-off's bench check has not run on them. The four-state
+  bench passes 12 of 12 runs with them on the 1.0 and 1.1 sources.

@@ -119,13 +119,22 @@ Release 1.1:
 
 - In every bench run the FILTER writes cut by `axil_rst_n` after both
   handshakes were carried out, so the outcome in which such a write is
-  dropped has never been seen on the design. A write cut with only one
-  handshake done must change nothing, which is the bench's reading of the
-  specification, since section 7.3 speaks only of complete writes.
+  dropped has never been seen on the design. The slave issues the request
+  before its synchronized reset acts, so no cut that keeps to the AXI rules
+  is expected to reach it. Writes cut before both handshakes now reach the
+  dropped outcome: `filter_registers` cuts two each with only the AW, only
+  the W and neither handshake done, and ENABLE, the records and a later
+  write are checked against it. With one handshake, the bench takes the
+  write that an AXI reset drops (Interface specification, section 3.2) as
+  not carried out, since section 7.3 speaks only of complete writes. The
+  cut with neither handshake has no bad input of its own
+  (`runs/12_eco1.rst`, section 4).
 - The half of the FILTER read rule that requires the old value (an R
-  handshake before the later of the AW and W handshakes) has no bad input.
-  The bad inputs that the new and the seven older 1.1 checks were seen to
-  fail on were run in the four-state simulator only (`runs/12_eco1.rst`,
+  handshake before the later of the AW and W handshakes) now has a bad
+  input, `tests/faults/eco1_bench_read_early.patch`, which the earlier 1.1
+  bench passed. The bad inputs of the 1.1 checks were run in the
+  four-state simulator only, and the 1.1 bench with the new cuts and reads
+  has not been built in the sign-off simulator (`runs/12_eco1.rst`,
   section 4).
 - `model_cases` failed in the four-state simulator with `unknown command
   clea` on every case file, on the 1.0 and 1.1 sources. The bench wrote the
@@ -138,7 +147,7 @@ Release 1.1:
 - The 1.0 bench counted a one-beat segment taken at the edge where a clear
   ends in the counter epoch before the clear. No 1.0 run reached that case;
   the 1.1 bench patch counts it after the clear.
-- The three kept bench faults (`tests/faults/eco1_bench_*.patch`) fail their
+- The six kept bench faults (`tests/faults/eco1_bench_*.patch`) fail their
   runs in the four-state simulator and are not entries of sign-off's
   `faults` check.
 
