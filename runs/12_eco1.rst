@@ -391,8 +391,11 @@ Run                                  Figure                            Before   
 ``registers,filter_registers``       ``verdict_latency_cycles``        9         9
 ===================================  ================================  ========  ========
 
-The changed bench was not built in Verilator, so sign-off's bench check has
-not run on it.
+Sign-off's bench check (``signoff run signoff/payload_verifier_eco1.toml
+--only lock,design,bench -j 2``, in the main build at commit ``5d7463e``)
+passed the changed bench, 16 of 16 items in 41 minutes, with the same
+figures (256 Gb/s, 9 cycles). Its ``registers,filter_registers`` log gives
+the counts above.
 
 The survivor of the 1.1 mutation run, ``pattern_checker.sv:360`` (``end_ctx``
 stuck at 1 in ``end_ctx == ctx`` of ``g_context[0].end_here``), takes the
@@ -478,8 +481,10 @@ given with ``+case_folder``. On the bad copy the run failed as it should::
 
 With the hand-made mutant ``pattern_checker.sv:360``, ``model_cases`` now
 passes in the four-state simulator on both sources, as the 1.0 bench did in
-Verilator. The changed bench was not built in Verilator, so sign-off's bench
-check has not run on it.
+Verilator. Sign-off's bench check passed the changed 1.0 bench (``signoff
+run signoff/payload_verifier.toml --only lock,design,bench -j 2`` at commit
+``d9c47e0``, 16 of 16 items) and the 1.1 bench that also holds the cuts
+above (commit ``5d7463e``, 16 of 16).
 
 5. Release runs
 ===============

@@ -133,17 +133,18 @@ Release 1.1:
   handshake before the later of the AW and W handshakes) now has a bad
   input, `tests/faults/eco1_bench_read_early.patch`, which the earlier 1.1
   bench passed. The bad inputs of the 1.1 checks were run in the
-  four-state simulator only, and the 1.1 bench with the new cuts and reads
-  has not been built in the sign-off simulator (`runs/12_eco1.rst`,
-  section 4).
+  four-state simulator only. Sign-off's bench check passes the 1.1 bench
+  with the new cuts and reads, 16 of 16, at commit `5d7463e`
+  (`runs/12_eco1.rst`, section 4).
 - `model_cases` failed in the four-state simulator with `unknown command
   clea` on every case file, on the 1.0 and 1.1 sources. The bench wrote the
   carriage return as `"\r"`, which is not an escape of IEEE 1800 (section
   5.9.1), so that simulator took it as the letter r and split words on it.
   The bench now gives the byte code (`8'h0D`), and the four-state bench passes
-  12 of 12 runs on both sources (`runs/12_eco1.rst`, section 4). The changed
-  bench has not been built in the sign-off simulator, so sign-off's bench
-  check has not run on it.
+  12 of 12 runs on both sources (`runs/12_eco1.rst`, section 4). Sign-off's
+  bench check passes the changed bench on both configurations, 16 of 16
+  each (`--only lock,design,bench`, at commits `d9c47e0` for 1.0 and
+  `5d7463e` for 1.1).
 - The 1.0 bench counted a one-beat segment taken at the edge where a clear
   ends in the counter epoch before the clear. No 1.0 run reached that case;
   the 1.1 bench patch counts it after the clear.
