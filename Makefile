@@ -607,6 +607,7 @@ SIGNOFF_STEPS = \
     "scan-sim:$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)" \
     "xcheck:$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)" \
     "prove-crc-mutant:$(MAKE) --no-print-directory prove-crc-mutant" \
+    "prove-pattern-mutant:$(MAKE) --no-print-directory prove-pattern-mutant" \
     "margins:$(MAKE) --no-print-directory margins"
 
 # The floorplan and placed DEFs come first too, since a planted fault of

@@ -203,7 +203,7 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make final` | clock trees, routing, ECO stage, GDS |
 | `make margins` | endpoints near their setup and hold limits from the sign-off run, and the hold buffers by path kind |
 | `make eco-trial` | the ECO stage on a copy of the routed layout with planted setup and hold misses, timed by sign-off |
-| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks (approved cells, SLVT share, floorplan, clock skew and insertion, equivalence, scan shift simulation, four-state reset check, ECO trial, abstract and timing model checks, CRC mutant proof, margins) for release 1.0, then the 1.1 ECO, its views, the ECO configuration's sign-off run and its own checks (abstract and timing model checks of the 1.1 views, approved cells, SLVT share, floorplan, clock report, equivalence, scan shift simulation, four-state reset check) |
+| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks (approved cells, SLVT share, floorplan, clock skew and insertion, equivalence, scan shift simulation, four-state reset check, ECO trial, abstract and timing model checks, CRC and pattern checker mutant proofs, margins) for release 1.0, then the 1.1 ECO, its views, the ECO configuration's sign-off run and its own checks (abstract and timing model checks of the 1.1 views, approved cells, SLVT share, floorplan, clock report, equivalence, scan shift simulation, four-state reset check) |
 | `make eco1` | release 1.1: the ECO on the routed 1.0 database, its final report, DEF, netlist and GDS (`build/layout/payload_verifier_eco1.*`) |
 | `make eco1-source`, `make eco1-synth` | the 1.1 sources (committed sources with the patches of `eco/`) in `build/eco1/src`, and their synthesis |
 | `make eco1-views` | the 1.1 hand-off views under `build/views_eco1`; the LEF and Liberty files are committed under `views/release_1.1/` (also built by `make views`) |
