@@ -193,7 +193,9 @@ place of every 1.0 cell are those of 1.0, and sign-off's ``frozen`` check
 compares them. The changes that the chip sees are given in the following
 table. The figures come from sign-off of the ECO configuration
 (``signoff/payload_verifier_eco1.toml``) and from the 1.1 views, as
-recorded in ``runs/12_eco1.rst``.
+recorded in ``runs/12_eco1.rst``. Release 1.1 is commit ``2bc7c76``, whose
+release run passed sign-off of both configurations with the release bars
+(``runs/12_eco1.rst``, section 5.3).
 
 =======================  ========================================================
 Item                     Change from 1.0 to 1.1

@@ -489,6 +489,9 @@ above (commit ``5d7463e``, 16 of 16).
 5. Release runs
 ===============
 
+5.1 First attempt at ``e139c33``
+--------------------------------
+
 Commit ``e139c33`` was cloned twice beside the locked limits, each clone
 with an empty build folder (a link to its own folder under ``/var/cache``)
 and an empty home folder, and the two runs went side by side, the first
@@ -501,50 +504,113 @@ and ended as follows::
     PASS  faults       7 of 7 items passed, 2233 s
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for payload_verifier_eco1: run once with --record, and commit it
+    SIGNOFF FAIL payload_verifier_eco1 (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+
+Every other check passed. The record check keys its rows by configuration,
+so the ECO configuration needed rows of its own.
+
+The 1.0 half of ``make signoff`` ended with SIGNOFF PASS, but one of its own
+steps failed. The ``check-lef`` step ran ``make views``, which also builds
+the 1.1 views, and their extraction needs ``build/eco1/design.json``, which
+the 1.1 sources step had not written yet in the fresh clone::
+
+    ERROR parasitics   0 of 1 items passed, 0 s
+            error run: design: there is no file .../build/eco1/design.json
+
+The 1.0 LEF check therefore did not run there. Commit ``8e6e4b9`` gives the
+1.0 half its own target for the 1.0 views (``base-views``) and makes the
+1.1 extraction wait for the 1.1 sources. The 1.1 half had not finished when
+the session ended.
+
+5.2 Record rows
+---------------
+
+The ECO configuration's rows were written in the second clone of
+``e139c33``, whose build held the ECO, by ``signoff run
+signoff/payload_verifier_eco1.toml --only
+bench,size,placement,routing,power,slack,exceptions,record --record -j 8``
+(47 minutes) and ``--only constrained,record --record`` (13 minutes) for
+``timed_endpoints``. The ECO's sources did not change between that commit
+and ``2bc7c76``, which holds the 15 rows. The 1.0 rows were left as they
+were.
+
+5.3 Release run at ``2bc7c76``
+------------------------------
+
+A release run of both configurations now takes one ``make signoff`` in a
+fresh clone: with ``RELEASE=1`` (commit ``0543365``) both sign-off runs hold
+the release bars. Commit ``2bc7c76`` was cloned beside the locked limits,
+with an empty build folder and an empty home folder, and ran ``make signoff
+RELEASE=1 SIGNOFF_CORES=12 THREADS=8`` alone on the machine.
+It took 224 minutes and ended with ``signoff steps passed``. The
+following table gives its steps in order, with the times read from the
+files that each wrote.
+
+=====================================================  ============  ==========
+Step                                                   Ended at      Minutes
+=====================================================  ============  ==========
+1.0 synthesis to GDS                                   11:24         7
+1.0 ECO trial, views, LEF and model checks             about 11:45   21
+1.0 sign-off with the release bars                     12:34         49
+1.0 own checks                                         12:40         6
+ECO, 1.1 synthesis and 1.1 views                       12:46         6
+1.1 LEF and model checks                               about 12:57   11
+1.1 sign-off with the release bars                     14:59         122
+1.1 own checks                                         15:01         2
+=====================================================  ============  ==========
+
+Both sign-off runs passed with the release bars, and their closing lines
+were these::
+
+    PASS  faults       20 of 20 items passed, 930 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_throughput_gbps=256 bench_verdict_latency_cycles=9 synth_cells=29830 die_area_um2=31423
+      core_area_um2=29880 cell_area_um2=5752.2 wire_length_um=2.9844e+05 power_mw=60.118 period_ns=1
+      setup_slack_ns=0.035504 hold_slack_ns=0.004632 timed_endpoints=30098 exceptions=5 excepted_endpoints=8 max_delays_ns=3
+    SIGNOFF PASS payload_verifier: 31 passed; not applicable: frozen, antenna, levels
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 2268 s
+    PASS  record       17 of 17 items passed, 0 s
     figures: bench_throughput_gbps=256 bench_verdict_latency_cycles=9 synth_cells=29833 die_area_um2=31423
       core_area_um2=29880 cell_area_um2=5756.9 wire_length_um=2.9925e+05 power_mw=60.122 period_ns=1
       setup_slack_ns=0.033972 hold_slack_ns=0.003591 timed_endpoints=30102 exceptions=5 excepted_endpoints=8 max_delays_ns=3
-    SIGNOFF FAIL payload_verifier_eco1 (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+    SIGNOFF PASS payload_verifier_eco1: 32 passed; not applicable: antenna, levels
 
-Every other check passed, among them ``frozen`` (5 of 5), ``goals`` (7 of
-7: 0 moved, 0 removed, 51 added, 112 nets routed again, die area, throughput
-and latency), ``rebuilt`` (5 of 5), ``equiv``, ``rtl``, ``drc``, ``lvs``,
-``ir`` (1.46% VDD, 1.68% VSS, estimates), ``mutants`` (29 of 30 and 18 of
-20) and ``coverage`` (99.785% lines, 99.11% branches). The record check
-keys its rows by configuration, so the ECO configuration needs rows of its
-own. A run to record them (``--only
-bench,size,placement,routing,power,slack,exceptions,record --record`` in the
-second clone) had passed ``placement``, ``size`` and ``slack`` and not
-finished when the session ended, so ``runs/signoff.csv`` still has no rows
-of the ECO configuration. The mutant ``pattern_checker.sv:360`` (``end_ctx`` stuck at 1 in
-``end_ctx == ctx``), which the 1.0 mutation run set aside by rule and
-never ran, survives the 1.1 bench in the control set.
+In the 1.1 run, ``frozen`` passed 5 of 5, ``goals`` 7 of 7 (0 moved, 0
+removed, 51 added, 112 nets routed again, die area, throughput and
+latency), ``rebuilt`` 5 of 5, ``ir`` 1.46% on VDD and 1.68% on VSS
+(estimates), ``mutants`` 29 of 30 and 19 of 20, and ``coverage`` 99.785%
+of lines and 99.11% of branches. That mutation run set the pattern checker
+mutant (mutant 104) aside by rule, as the 1.0 run does, where the run at
+``e139c33`` had counted it as a survivor, so the control set's one survivor
+is ``counter_bank.sv:298``. The slack per mode and corner equals that of
+section 3.
 
-The ``make signoff`` run passed its 1.0 half: sign-off ended with SIGNOFF
-PASS (31 passed, with the record judged) and the 1.0 own checks passed. Its
-final DEF of 1.0 equals that of the main build, which holds release 1.0's;
-its 1.0 GDS has the same size and differs in 1,776 bytes, which the samples
-that were read place in the date fields of its records. Its ECO DEF equals
-that of the other clone and of the main build. Its 1.1 half (the ECO
-configuration's sign-off and the 1.1 own checks) had not finished when the
-session ended, and would meet the same record failure.
+Every own check of both halves passed: the ECO trial, the LEF and model
+checks of both releases' views (models within 7.1 ps at SS and 5.3 ps at
+FF), approved cells (112,291 and 112,365 instances), the SLVT share, the
+floorplan, the clock report (``clk`` skew 27.7 ps and SRAM offset 9.1 ps at
+SS in both), equivalence (EQUIVALENT for both netlists), the scan shift
+simulation through 16 chains of 430 and 431 flops, the four-state reset
+check, the CRC mutant proof and the margins. The final DEFs and netlists of
+1.0 and of the ECO equal those of the main build, byte for byte.
+
+Release 1.1 is commit ``2bc7c76``, tagged ``v1.1``.
+
+5.4 What was not done
+---------------------
 
 The following were not done or not seen to fail:
 
-- a release run of 1.1 that passes: both release runs have to be run again
-  on a commit that holds the ECO configuration's rows of
-  ``runs/signoff.csv``, and the 1.1 half of ``make signoff`` in a fresh clone
-  has not finished;
-- a test that catches the mutant ``pattern_checker.sv:360``, which changes
-  no port of the block (section 4). No proof of that was run, as was done for
-  ``crc32c_engine.sv:312``, so the mutation run still counts it as a
-  survivor;
 - the bench faults were seen to fail in the four-state simulator only, and
   the six kept ones are not entries of sign-off's ``faults`` check;
 - a FILTER write cut by ``axil_rst_n`` after both handshakes and not carried
   out, which the design has not been seen to do, and a bad input for the
   write cut with neither handshake done;
-- the bench with the carriage return fix (section 4) and the 1.1 bench with
-  the cuts before both handshakes have not been built in the sign-off
-  simulator, and sign-off's bench check has not run on them. The four-state
-  bench passes 12 of 12 runs with them on the 1.0 and 1.1 sources.
+- the later commits with the carriage return fix, the cuts before both
+  handshakes, the reads before a write's later handshake and the pattern
+  checker proof (``make prove-pattern-mutant``) were not part of the
+  release run. Sign-off's bench check passed the changed benches on both
+  configurations, and the proof passes, but no whole sign-off run has been
+  made on them.

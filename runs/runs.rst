@@ -51,3 +51,6 @@ signoff`` and then ``signoff run --release`` both ended with SIGNOFF PASS on
 the same layout. Run 12 is release 1.1's
 ECO on the routed 1.0 database, with sign-off of the ECO configuration
 (``runs/12_eco1.rst``); its router figure is the ECO's own detailed route.
+Release 1.1 is commit 2bc7c76, where ``make signoff RELEASE=1`` in a fresh
+clone beside the locked limits passed both configurations with the release
+bars, and every own check, in 224 minutes.

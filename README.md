@@ -13,26 +13,23 @@ with about 35,900 placed cells and ten SRAM macros.
 
 ## Status
 
-**Release 1.1 is not yet signed off; its candidate is commit `e139c33`.**
-It adds the FILTER register, the record filter and ID revision 2
-(`doc/interface.rst`, section 7.3) as an ECO on the routed 1.0 database
-(`flow/eco1.tcl`, `make eco1`), with the 1.0 RTL unchanged and the 1.1 RTL,
-model and bench as the patches of `eco/`. In a fresh clone of that commit
-beside the locked limits, with an empty home folder, `signoff run
-signoff/payload_verifier_eco1.toml --release` passed 31 checks and failed
-`record` alone, because `runs/signoff.csv` had no rows for the ECO
-configuration (run 12, `runs/12_eco1.rst`). A second fresh clone ran `make
-signoff`: its 1.0 half ended with SIGNOFF PASS and every 1.0 own check
-passed, on a final DEF equal to release 1.0's, and its 1.1 half had not
-finished when the session ended. A run to record the ECO configuration's
-rows had not finished either, so `runs/signoff.csv` has none yet, and both
-release runs have to be run again on the commit that holds them.
+**Release 1.1 is commit `2bc7c76` (tag `v1.1`).** It adds the FILTER
+register, the record filter and ID revision 2 (`doc/interface.rst`, section
+7.3) as an ECO on the routed 1.0 database (`flow/eco1.tcl`, `make eco1`),
+with the 1.0 RTL unchanged and the 1.1 RTL, model and bench as the patches
+of `eco/`. A fresh clone of that commit beside the locked limits, with an
+empty home folder and an empty build folder, ran `make signoff RELEASE=1
+SIGNOFF_CORES=12 THREADS=8` in 224 minutes. It rebuilt 1.0 and the ECO from
+the committed files and ran both sign-off configurations with the release
+bars. Both ended with SIGNOFF PASS (1.0: 31 checks passed; 1.1: 32 passed,
+with the frozen 1.0 database, the ECO goals, the 7 planted ECO faults, the
+committed 1.1 views and the record judged), and every own check of both
+halves passed (run 12, `runs/12_eco1.rst`, section 5.3). Its final DEFs and
+netlists of 1.0 and 1.1 equal those of the main build.
 
 The ECO adds 51 cells (11 of them hold buffers), moves, removes and resizes
 no 1.0 cell, and routes 112 nets again. The following table gives the 1.1
-figures that differ from 1.0's, from that release run of the ECO
-configuration at commit `e139c33`, and the project's own checks of the same
-ECO layout in the build folder of the main checkout.
+figures that differ from 1.0's, from that release run at commit `2bc7c76`.
 
 | Target | Limit | Release 1.1 | Source |
 |---|---|---|---|
@@ -48,7 +45,7 @@ ECO layout in the build folder of the main checkout.
 The other rows of the 1.0 table below hold at 1.1 in the same release run:
 throughput 256 Gb/s, verdict latency 10 cycles at most, the outline, DRC,
 LVS, routing, IR drop (1.46% VDD, 1.68% VSS, estimates), mutants (29 of 30
-and 18 of 20) and coverage (99.79% lines, 99.11% branches) on the 1.1
+and 19 of 20) and coverage (99.79% lines, 99.11% branches) on the 1.1
 sources.
 
 **Release 1.0 is commit `b68353d`.** A fresh clone of that commit beside
@@ -96,16 +93,14 @@ paths.
 
 Release 1.1:
 
-- Not signed off. `runs/signoff.csv` needs the ECO configuration's rows
-  (`signoff run signoff/payload_verifier_eco1.toml --record`), and then both
-  release runs, `make signoff` in a fresh clone beside the lock and
-  `--release` on the ECO configuration, must pass on one commit. At
-  `e139c33` the release run failed `record` alone, and the 1.1 half of
-  `make signoff` did not finish.
-- The control set of the mutation run on the 1.1 sources catches 18 of 20
-  (1.0: 19 of 20). The new survivor, `pattern_checker.sv:360`
-  (`end_ctx` stuck at 1 in `end_ctx == ctx`), was set aside by sign-off's
-  rule in the 1.0 run and never ran there. It changes no port of the block:
+- Commits after `2bc7c76` change the benches (the carriage return fix and
+  the new FILTER cuts and reads below) and add the pattern checker proof.
+  Sign-off's bench check passes the changed benches on both configurations
+  and the proof passes, but no whole sign-off run has been made on them.
+- The mutant `pattern_checker.sv:360` (`end_ctx` stuck at 1 in
+  `end_ctx == ctx`) survived the 1.1 mutation run at `e139c33` (18 of 20 in
+  the control set). The 1.0 runs and the 1.1 release run at `2bc7c76` set it
+  aside by sign-off's rule and never ran it (19 of 20). It changes no port of the block:
   the state that it leaves unadvanced is always loaded from the next seed
   before it is read. Applied by hand, it passes the 1.0 bench in Verilator
   and both benches in the four-state simulator, so no test was added
