@@ -48,7 +48,7 @@ LVS, routing, IR drop (1.46% VDD, 1.68% VSS, estimates), mutants (29 of 30
 and 19 of 20) and coverage (99.79% lines, 99.11% branches) on the 1.1
 sources.
 
-**Release 1.0 is commit `b68353d`.** A fresh clone of that commit beside
+**Release 1.0 is commit `b68353d` (tag `v1.0`).** A fresh clone of that commit beside
 the locked limits, with an empty home folder and an empty build folder, ran
 `make signoff` and then `signoff run signoff/payload_verifier.toml
 --release`. Both ended with SIGNOFF PASS (31 checks passed, with the 20
@@ -198,7 +198,7 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make final` | clock trees, routing, ECO stage, GDS |
 | `make margins` | endpoints near their setup and hold limits from the sign-off run, and the hold buffers by path kind |
 | `make eco-trial` | the ECO stage on a copy of the routed layout with planted setup and hold misses, timed by sign-off |
-| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks (approved cells, SLVT share, floorplan, clock skew and insertion, equivalence, scan shift simulation, four-state reset check, ECO trial, abstract and timing model checks, CRC and pattern checker mutant proofs, margins) for release 1.0, then the 1.1 ECO, its views, the ECO configuration's sign-off run and its own checks (abstract and timing model checks of the 1.1 views, approved cells, SLVT share, floorplan, clock report, equivalence, scan shift simulation, four-state reset check) |
+| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks (approved cells, SLVT share, floorplan, clock skew and insertion, equivalence, scan shift simulation, four-state reset check, ECO trial, abstract and timing model checks, CRC and pattern checker mutant proofs, margins) for release 1.0, then the 1.1 ECO, its views, the ECO configuration's sign-off run and its own checks (abstract and timing model checks of the 1.1 views, approved cells, SLVT share, floorplan, clock report, equivalence, scan shift simulation, four-state reset check); with `RELEASE=1` both sign-off runs hold the release bars, which makes it the release run |
 | `make eco1` | release 1.1: the ECO on the routed 1.0 database, its final report, DEF, netlist and GDS (`build/layout/payload_verifier_eco1.*`) |
 | `make eco1-source`, `make eco1-synth` | the 1.1 sources (committed sources with the patches of `eco/`) in `build/eco1/src`, and their synthesis |
 | `make eco1-views` | the 1.1 hand-off views under `build/views_eco1`; the LEF and Liberty files are committed under `views/release_1.1/` (also built by `make views`) |
