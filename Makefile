@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all cells synth floorplan place cts grt route eco eco-trial eco1 eco1-source eco1-synth eco1-equivalence eco1-clocks eco1-floorplan eco1-signoff eco1-views eco1-view-reference eco1-check-lef eco1-check-model final views base-views view-reference check-lef check-model picture signoff check-clocks equivalence equivalence-placed early check-floorplan check-cells slvt-share margins FORCE
+.PHONY: all cells synth floorplan place cts grt route eco eco-trial eco1 eco1-source eco1-synth eco1-equivalence eco1-clocks eco1-floorplan eco1-signoff eco1-views eco1-view-reference eco1-check-lef eco1-check-model final views base-views view-reference check-lef check-model picture eco1-picture signoff check-clocks equivalence equivalence-placed early check-floorplan check-cells slvt-share margins FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -369,6 +369,11 @@ picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_DEF) IMAGE_FILE=doc/layout.png \
 	    openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/layout/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/layout/picture.log; exit 1; }
+
+eco1-picture: $(ECO1_DEF)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(ECO1_DEF) IMAGE_FILE=doc/layout_1.1.png \
+	    openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/layout/picture_eco1.log 2>&1 \
+	    || { tail -20 $(BUILD)/layout/picture_eco1.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Release 1.1: functional ECO on the routed 1.0 layout
