@@ -11,7 +11,7 @@ with about 35,900 placed cells and ten SRAM macros.
 
 <img src="doc/layout.png" alt="Routed layout, release 1.0" width="300"> <img src="doc/layout_1.1.png" alt="Routed layout, release 1.1" width="300">
 
-The pictures show the routed 1.0 layout (`make picture`) and the 1.1 ECO layout (`make eco1-picture`), drawn from the final DEFs of the run 12 release run, which equal those of the main build.
+The pictures show the routed 1.0 layout (`make picture`) and the 1.1 ECO layout (`make eco1-picture`), drawn from final DEFs equal to those of the run 12 release run.
 
 ## Status
 
