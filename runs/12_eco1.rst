@@ -596,7 +596,7 @@ simulation through 16 chains of 430 and 431 flops, the four-state reset
 check, the CRC mutant proof and the margins. The final DEFs and netlists of
 1.0 and of the ECO equal those of the main build, byte for byte.
 
-Release 1.1 is commit ``2bc7c76``, tagged ``v1.1``.
+Release 1.1 is commit ``2bc7c76``.
 
 5.4 What was not done
 ---------------------

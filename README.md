@@ -15,7 +15,7 @@ The pictures show the routed 1.0 layout (`make picture`) and the 1.1 ECO layout 
 
 ## Status
 
-**Release 1.1 is commit `2bc7c76` (tag `v1.1`).** It adds the FILTER
+**Release 1.1 is commit `2bc7c76`.** It adds the FILTER
 register, the record filter and ID revision 2 (`doc/interface.rst`, section
 7.3) as an ECO on the routed 1.0 database (`flow/eco1.tcl`, `make eco1`),
 with the 1.0 RTL unchanged and the 1.1 RTL, model and bench as the patches
@@ -50,7 +50,7 @@ LVS, routing, IR drop (1.46% VDD, 1.68% VSS, estimates), mutants (29 of 30
 and 19 of 20) and coverage (99.79% lines, 99.11% branches) on the 1.1
 sources.
 
-**Release 1.0 is commit `b68353d` (tag `v1.0`).** A fresh clone of that commit beside
+**Release 1.0 is commit `b68353d`.** A fresh clone of that commit beside
 the locked limits, with an empty home folder and an empty build folder, ran
 `make signoff` and then `signoff run signoff/payload_verifier.toml
 --release`. Both ended with SIGNOFF PASS (31 checks passed, with the 20
