@@ -637,6 +637,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(APPROVED_LIST) $(FLOORPLAN
 -include tb/bench.mk model/model.mk
 -include scripts/checks.mk
 include scripts/hold_cause.mk
+include scripts/release_checks.mk
 include formal/formal.mk
 
 # ----------------------------------------------------------------------------

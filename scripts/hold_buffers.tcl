@@ -7,6 +7,44 @@ set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 
 # ----------------------------------------------------------------------------
+# Baseline
+# ----------------------------------------------------------------------------
+
+# Counts of an earlier layout, one "kind count" row per kind and a total
+set baseline {}
+if {[info exists ::env(HOLD_BUFFERS_BASELINE)]} {
+    set baseline_file $::env(HOLD_BUFFERS_BASELINE)
+    if {[catch {open $baseline_file} channel]} {
+        puts "hold_buffers: FAIL, baseline $baseline_file can't be read"
+        exit 1
+    }
+    set baseline [dict create]
+    foreach line [split [read $channel] \n] {
+        set words [regexp -all -inline {\S+} $line]
+        if {![llength $words] || [string match #* [lindex $words 0]] || [lindex $words 0] eq "kind"} {
+            continue
+        }
+        if {[llength $words] < 2 || ![string is integer -strict [lindex $words 1]]} {
+            puts "hold_buffers: FAIL, unread line in $baseline_file: $line"
+            exit 1
+        }
+        dict set baseline [lindex $words 0] [lindex $words 1]
+    }
+    close $channel
+    foreach kind {sram crossing scan other unknown total} {
+        if {![dict exists $baseline $kind]} {
+            puts "hold_buffers: FAIL, $baseline_file has no $kind count"
+            exit 1
+        }
+    }
+}
+
+if {[info exists ::env(HOLD_BUFFERS_MAX)] && ![string is integer -strict $::env(HOLD_BUFFERS_MAX)]} {
+    puts "hold_buffers: FAIL, HOLD_BUFFERS_MAX is not a count: $::env(HOLD_BUFFERS_MAX)"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
 
@@ -124,9 +162,32 @@ if {!$total} {
 # Report
 # ----------------------------------------------------------------------------
 
-puts [format "%-10s %6s %7s" kind count percent]
-foreach kind {sram crossing scan other unknown} {
-    set count [dict get $counts $kind]
-    puts [format "%-10s %6d %6.1f%%" $kind $count [expr {100.0 * $count / $total}]]
+if {![llength $baseline]} {
+    puts [format "%-10s %6s %7s" kind count percent]
+    foreach kind {sram crossing scan other unknown} {
+        set count [dict get $counts $kind]
+        puts [format "%-10s %6d %6.1f%%" $kind $count [expr {100.0 * $count / $total}]]
+    }
+    puts [format "%-10s %6d" total $total]
+} else {
+    puts [format "%-10s %6s %7s %8s" kind count percent baseline]
+    foreach kind {sram crossing scan other unknown} {
+        set count [dict get $counts $kind]
+        puts [format "%-10s %6d %6.1f%% %8d" $kind $count [expr {100.0 * $count / $total}] [dict get $baseline $kind]]
+    }
+    puts [format "%-10s %6d %7s %8d" total $total "" [dict get $baseline total]]
 }
-puts [format "%-10s %6d" total $total]
+
+# ----------------------------------------------------------------------------
+# Bound
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(HOLD_BUFFERS_MAX)]} {
+    set bound $::env(HOLD_BUFFERS_MAX)
+    if {$total > $bound} {
+        puts "FAIL $total hold buffers, over $bound"
+        puts "hold_buffers: FAIL"
+        exit 1
+    }
+    puts "hold_buffers: PASS, $total of at most $bound"
+}
