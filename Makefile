@@ -14,6 +14,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+.PHONY: release12 release12-place release12-cts release12-grt release12-route release12-views release12-view-reference
+.PHONY: release12-check-lef release12-check-model release12-equivalence release12-floorplan release12-picture
+.PHONY: release12-signoff signoff-all release12-clock-picture
 .PHONY: all cells synth floorplan place cts grt route eco eco-trial eco1 eco1-source eco1-synth eco1-equivalence eco1-clocks eco1-floorplan eco1-signoff eco1-views eco1-view-reference eco1-check-lef eco1-check-model final views base-views view-reference check-lef check-model picture eco1-picture signoff check-clocks equivalence equivalence-placed early check-floorplan check-cells slvt-share margins FORCE
 all: place
 
@@ -304,7 +307,7 @@ $(VIEWS) &: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(VIEWS_SPEF)/SS.spef flo
 	$(call view_recipe,$(VIEWS_DIR),$(VIEWS_SPEF),$(LAYOUT_DIR),base,$(FINAL_DEF),$(FINAL_GDS),$(FINAL_NETLIST))
 	ls -l $(VIEWS)
 
-views base-views: $(VIEWS)
+base-views: $(VIEWS)
 
 # ----------------------------------------------------------------------------
 # View checks
@@ -483,9 +486,6 @@ eco1-check-lef: $(ECO1_VIEWS)
 eco1-check-model: $(ECO1_VIEWS) eco1-view-reference
 	$(MAKE) --no-print-directory check-model CHECK_VIEW=$(ECO1_VIEW) CHECK_REFERENCE=$(ECO1_VIEW_CHECKS)
 
-# make views builds both releases' views
-views: $(ECO1_VIEWS)
-
 # ----------------------------------------------------------------------------
 # Release 1.1: own checks on the ECO layout
 # ----------------------------------------------------------------------------
@@ -535,6 +535,194 @@ eco1-signoff: $(ECO1_DEF) $(ECO1_GDS) $(ECO1_NETLIST) $(ECO1_SYNTH_NETLIST) $(EC
 	done; \
 	if [ -n "$$failed" ]; then echo "ECO signoff steps failed:$$failed"; exit 1; fi; \
 	echo "ECO signoff steps passed"
+
+# ----------------------------------------------------------------------------
+# Release 1.2: new layout of the 1.1 function
+# ----------------------------------------------------------------------------
+
+# Release 1.2 lays out the 1.1 netlist afresh with the 1.0 floorplan, pins
+# and placement scripts, and its own clock tree, scan order and hold repair
+# (flow/release12). It keeps the 1.1 abstract.
+RELEASE12_LAYOUT_DIR = $(ORFS_HOME)/results/asap7/payload_verifier/release12
+RELEASE12_CONFIG     = flow/release12/config.mk
+RELEASE12_LAYOUT     = $(LAYOUT_MAKE) FLOW_VARIANT=release12 DESIGN_CONFIG=$(CURDIR)/$(RELEASE12_CONFIG) \
+    SYNTH_NETLIST=$(abspath $(ECO1_SYNTH_NETLIST))
+RELEASE12_STAMP      = $(filter-out NUM_CORES=%,$(subst $(CURDIR),.,$(subst $(CURDIR)/,,$(RELEASE12_LAYOUT))))
+RELEASE12_SETTINGS   = $(RELEASE12_CONFIG) constraints/flow.sdc constraints/clocks.sdc constraints/ports.sdc
+RELEASE12_CTS_INPUTS = $(addprefix flow/release12/,clock_tree.tcl clock_repair.tcl scan_order.tcl hold_repair.tcl \
+    macro_clocks.tsv) $(LAYOUT_TOOL_TCL)
+RELEASE12_GRT_INPUTS = flow/release12/route_settings.tcl flow/release12/hold_repair.tcl
+RELEASE12_ECO_INPUTS = flow/release12/eco.tcl flow/release12/hold_repair.tcl
+
+RELEASE12_DEF     = $(BUILD)/layout/payload_verifier_release12.def
+RELEASE12_GDS     = $(BUILD)/layout/payload_verifier_release12.gds
+RELEASE12_NETLIST = $(BUILD)/layout/payload_verifier_release12.v
+
+$(STAMPS)/release12_floorplan.stamp: FORCE | $(ECO1_SYNTH_NETLIST)
+	$(call stamp,$(ECO1_SYNTH_NETLIST) $(DONT_USE_LIST) $(RELEASE12_SETTINGS) $(FLOORPLAN_INPUTS),$(RELEASE12_STAMP))
+
+$(RELEASE12_LAYOUT_DIR)/2_floorplan.odb: $(STAMPS)/release12_floorplan.stamp
+	$(RELEASE12_LAYOUT) clean_synth clean_floorplan
+	$(RELEASE12_LAYOUT) do-yosys do-1_synth do-floorplan
+
+$(STAMPS)/release12_place.stamp: FORCE | $(RELEASE12_LAYOUT_DIR)/2_floorplan.odb
+	$(call stamp,$(RELEASE12_LAYOUT_DIR)/2_floorplan.odb $(RELEASE12_SETTINGS) flow/release12/pins.tcl \
+	    views/release_1.1/payload_verifier.lef flow/scan_stitch.tcl,$(RELEASE12_STAMP))
+
+$(RELEASE12_LAYOUT_DIR)/3_place.odb: $(STAMPS)/release12_place.stamp
+	$(RELEASE12_LAYOUT) clean_place
+	$(RELEASE12_LAYOUT) do-place
+
+$(STAMPS)/release12_cts.stamp: FORCE | $(RELEASE12_LAYOUT_DIR)/3_place.odb
+	$(call stamp,$(RELEASE12_LAYOUT_DIR)/3_place.odb $(RELEASE12_SETTINGS) $(RELEASE12_CTS_INPUTS),$(RELEASE12_STAMP))
+
+$(RELEASE12_LAYOUT_DIR)/4_cts.odb: $(STAMPS)/release12_cts.stamp
+	$(RELEASE12_LAYOUT) clean_cts
+	$(RELEASE12_LAYOUT) do-cts
+
+$(STAMPS)/release12_grt.stamp: FORCE | $(RELEASE12_LAYOUT_DIR)/4_cts.odb
+	$(call stamp,$(RELEASE12_LAYOUT_DIR)/4_cts.odb $(RELEASE12_SETTINGS) $(RELEASE12_GRT_INPUTS),$(RELEASE12_STAMP))
+
+$(RELEASE12_LAYOUT_DIR)/5_1_grt.odb: $(STAMPS)/release12_grt.stamp
+	$(RELEASE12_LAYOUT) clean_route
+	$(RELEASE12_LAYOUT) do-5_1_grt
+
+$(STAMPS)/release12_route.stamp: FORCE | $(RELEASE12_LAYOUT_DIR)/5_1_grt.odb
+	$(call stamp,$(RELEASE12_LAYOUT_DIR)/5_1_grt.odb $(RELEASE12_SETTINGS),$(RELEASE12_STAMP))
+
+$(RELEASE12_LAYOUT_DIR)/5_3_fillcell.odb: $(STAMPS)/release12_route.stamp
+	$(RELEASE12_LAYOUT) do-5_2_route do-5_3_fillcell
+
+$(BUILD)/layout/release12_route.def: $(RELEASE12_LAYOUT_DIR)/5_3_fillcell.odb
+	@mkdir -p $(dir $@)
+	$(call layout_def,$(abspath $<),$(abspath $@))
+
+release12-place: $(RELEASE12_LAYOUT_DIR)/3_place.odb
+release12-cts: $(RELEASE12_LAYOUT_DIR)/4_cts.odb
+release12-grt: $(RELEASE12_LAYOUT_DIR)/5_1_grt.odb
+release12-route: $(BUILD)/layout/release12_route.def
+
+# The last repairs read sign-off's parasitics of the routed layout, as in 1.0.
+RELEASE12_SIGNOFF         = signoff run signoff/payload_verifier_release12.toml -j $(SIGNOFF_CORES) -D build=$(abspath $(BUILD))
+RELEASE12_ROUTED_SIGNOFF  = $(BUILD)/signoff/release12_routed
+RELEASE12_ROUTED_SPEF     = $(RELEASE12_ROUTED_SIGNOFF)/parasitics
+
+$(RELEASE12_ROUTED_SIGNOFF)/report.json: $(BUILD)/layout/release12_route.def | $(STAMPS)/eco1_source.stamp
+	-$(RELEASE12_SIGNOFF) --only slack,electrical -D layout=release12_route --out $(RELEASE12_ROUTED_SIGNOFF) \
+	    > $(BUILD)/layout/release12_routed_signoff.log 2>&1
+	@tail -3 $(BUILD)/layout/release12_routed_signoff.log
+	test -s $(RELEASE12_ROUTED_SPEF)/SS.spef -a -s $(RELEASE12_ROUTED_SPEF)/FF.spef
+
+$(STAMPS)/release12_eco.stamp: FORCE | $(RELEASE12_ROUTED_SIGNOFF)/report.json
+	$(call stamp,$(RELEASE12_LAYOUT_DIR)/5_3_fillcell.odb $(RELEASE12_ECO_INPUTS) $(RELEASE12_ROUTED_SPEF)/SS.spef \
+	    $(RELEASE12_ROUTED_SPEF)/FF.spef,$(RELEASE12_STAMP))
+
+$(RELEASE12_LAYOUT_DIR)/5_route.odb: $(STAMPS)/release12_eco.stamp
+	rm -f $@
+	$(RELEASE12_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/release12/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_PARASITICS="slow $(abspath $(RELEASE12_ROUTED_SPEF))/SS.spef fast $(abspath $(RELEASE12_ROUTED_SPEF))/FF.spef"
+	test -s $@
+
+$(STAMPS)/release12_finish.stamp: FORCE | $(RELEASE12_LAYOUT_DIR)/5_route.odb
+	$(call stamp,$(RELEASE12_LAYOUT_DIR)/5_route.odb $(RELEASE12_SETTINGS) flow/final_report.tcl,$(RELEASE12_STAMP))
+
+$(RELEASE12_DEF) $(RELEASE12_GDS) $(RELEASE12_NETLIST) &: $(STAMPS)/release12_finish.stamp
+	$(RELEASE12_LAYOUT) clean_finish
+	$(RELEASE12_LAYOUT) do-finish do-gds
+	cp $(RELEASE12_LAYOUT_DIR)/6_final.def $(RELEASE12_DEF)
+	cp $(RELEASE12_LAYOUT_DIR)/6_final.gds $(RELEASE12_GDS)
+	cp $(RELEASE12_LAYOUT_DIR)/6_final.v $(RELEASE12_NETLIST)
+
+release12: $(RELEASE12_DEF) $(RELEASE12_GDS) $(RELEASE12_NETLIST)
+
+# Release 1.2 views, from its final layout and its own extraction
+RELEASE12_VIEWS_DIR     = $(BUILD)/views_release12
+RELEASE12_VIEWS_SIGNOFF = $(BUILD)/signoff/extracted_release12
+RELEASE12_VIEWS_SPEF    = $(RELEASE12_VIEWS_SIGNOFF)/parasitics
+RELEASE12_VIEWS         = $(patsubst $(VIEWS_DIR)/%,$(RELEASE12_VIEWS_DIR)/%,$(VIEWS))
+RELEASE12_VIEW          = $(RELEASE12_VIEWS_DIR)/payload_verifier
+RELEASE12_VIEW_CHECKS   = $(BUILD)/checks/views_release12
+
+$(RELEASE12_VIEWS_SPEF)/SS.spef $(RELEASE12_VIEWS_SPEF)/TT.spef $(RELEASE12_VIEWS_SPEF)/FF.spef &: $(RELEASE12_DEF) \
+        $(RELEASE12_GDS) | $(STAMPS)/eco1_source.stamp
+	$(RELEASE12_SIGNOFF) --only parasitics --out $(RELEASE12_VIEWS_SIGNOFF) > $(BUILD)/layout/extracted_release12.log 2>&1 \
+	    || { tail -20 $(BUILD)/layout/extracted_release12.log; exit 1; }
+	@tail -1 $(BUILD)/layout/extracted_release12.log
+	test -s $(RELEASE12_VIEWS_SPEF)/SS.spef -a -s $(RELEASE12_VIEWS_SPEF)/TT.spef -a -s $(RELEASE12_VIEWS_SPEF)/FF.spef
+
+$(RELEASE12_VIEWS) &: $(RELEASE12_DEF) $(RELEASE12_GDS) $(RELEASE12_NETLIST) $(RELEASE12_VIEWS_SPEF)/SS.spef \
+        flow/view_layout.tcl flow/view_mode.tcl flow/view_model.tcl constraints/func.sdc constraints/shift.sdc \
+        constraints/clocks.sdc constraints/ports.sdc
+	$(call view_recipe,$(RELEASE12_VIEWS_DIR),$(RELEASE12_VIEWS_SPEF),$(RELEASE12_LAYOUT_DIR),release12,$(RELEASE12_DEF),$(RELEASE12_GDS),$(RELEASE12_NETLIST))
+	ls -l $(RELEASE12_VIEWS)
+
+release12-views: $(RELEASE12_VIEWS)
+
+$(RELEASE12_VIEW_CHECKS)/func_%.tsv: $(RELEASE12_DEF) $(RELEASE12_VIEWS_SPEF)/%.spef constraints/func.sdc $(MODE_SDC_PARTS)
+	$(call port_timing,func,$(RELEASE12_DEF),$(RELEASE12_VIEWS_SPEF),$(RELEASE12_VIEW_CHECKS))
+
+$(RELEASE12_VIEW_CHECKS)/shift_%.tsv: $(RELEASE12_DEF) $(RELEASE12_VIEWS_SPEF)/%.spef constraints/shift.sdc $(MODE_SDC_PARTS)
+	$(call port_timing,shift,$(RELEASE12_DEF),$(RELEASE12_VIEWS_SPEF),$(RELEASE12_VIEW_CHECKS))
+
+release12-view-reference: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(RELEASE12_VIEW_CHECKS)/$(mode)_$(corner).tsv))
+
+release12-check-lef: $(RELEASE12_VIEWS)
+	$(MAKE) --no-print-directory check-lef CHECK_VIEW=$(RELEASE12_VIEW)
+
+release12-check-model: $(RELEASE12_VIEWS) release12-view-reference
+	$(MAKE) --no-print-directory check-model CHECK_VIEW=$(RELEASE12_VIEW) CHECK_REFERENCE=$(RELEASE12_VIEW_CHECKS)
+
+# make views builds the newest release's views; base-views and eco1-views
+# build those of 1.0 and 1.1.
+views: $(RELEASE12_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Release 1.2: own checks and sign-off
+# ----------------------------------------------------------------------------
+
+RELEASE12_CHECKS = $(BUILD)/checks/release12
+
+release12-equivalence: private RTL_FILES := $(ECO1_RTL_FILES)
+release12-equivalence: private SYNTH_DIR := $(ECO1_SYNTH_DIR)
+release12-equivalence: private EQ_DIR := $(abspath $(BUILD))/equivalence_release12
+release12-equivalence: $(RELEASE12_NETLIST) $(ECO1_SYNTH_NETLIST)
+	$(call equivalence_run,$(abspath $(RELEASE12_NETLIST)))
+
+release12-floorplan: $(RELEASE12_DEF)
+	CHECK_STAGE=placed LAYOUT_DEF=$(RELEASE12_DEF) $(CHECK_LAYOUT)
+
+release12-picture: $(RELEASE12_DEF)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(RELEASE12_DEF) IMAGE_FILE=doc/layout_1.2.png \
+	    openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/layout/picture_release12.log 2>&1 \
+	    || { tail -20 $(BUILD)/layout/picture_release12.log; exit 1; }
+
+release12-clock-picture: $(RELEASE12_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) $${PYTHON_EXE:-/opt/eda/bin/python} scripts/clock_tree_image.py $< doc/clock_tree_1.2.png
+
+RELEASE12_SIGNOFF_STEPS = \
+    "release12-check-lef:$(MAKE) --no-print-directory release12-check-lef" \
+    "release12-check-lef-pins:$(MAKE) --no-print-directory check-lef-pins" \
+    "release12-check-model:$(MAKE) --no-print-directory release12-check-model" \
+    "release12-signoff:$(RELEASE12_SIGNOFF) $(RELEASE_BARS) --out $(BUILD)/signoff/payload_verifier_release12" \
+    "release12-check-cells:tclsh scripts/check_cells.tcl $(APPROVED_LIST) $(RELEASE12_DEF)" \
+    "release12-slvt-share:tclsh scripts/slvt_share.tcl $(RELEASE12_DEF)" \
+    "release12-floorplan:$(MAKE) --no-print-directory release12-floorplan" \
+    "release12-clocks:$(MAKE) --no-print-directory check-clocks-release12" \
+    "release12-hold-buffers:$(MAKE) --no-print-directory margins-release12" \
+    "release12-equivalence:$(MAKE) --no-print-directory release12-equivalence" \
+    "release12-scan-sim:$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(RELEASE12_NETLIST) SCAN_DIR=$(RELEASE12_CHECKS)/scan" \
+    "release12-xcheck:$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(RELEASE12_NETLIST) XCHECK_DIR=$(RELEASE12_CHECKS)/xcheck"
+
+release12-signoff: $(RELEASE12_DEF) $(RELEASE12_GDS) $(RELEASE12_NETLIST) $(ECO1_SYNTH_NETLIST) $(RELEASE12_VIEWS) \
+        $(APPROVED_LIST)
+	@failed=""; \
+	for step in $(RELEASE12_SIGNOFF_STEPS); do \
+	    name=$${step%%:*}; \
+	    echo "=== $$name"; \
+	    bash -c "$${step#*:}" || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release 1.2 signoff steps failed:$$failed"; exit 1; fi; \
+	echo "release 1.2 signoff steps passed"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -616,17 +804,34 @@ SIGNOFF_STEPS = \
     "margins:$(MAKE) --no-print-directory margins"
 
 # The floorplan and placed DEFs come first too, since a planted fault of
-# sign-off runs the floorplan check on them. With RELEASE=1 both
-# configurations' runs hold the release bars as well, so that one run of
-# make signoff in a fresh clone is the release run of 1.0 and 1.1.
+# sign-off runs the floorplan check on them. With RELEASE=1 every
+# configuration's run holds the release bars as well.
 RELEASE_BARS = $(if $(RELEASE),--release)
 
-# Release 1.0 is built and signed off first, then the 1.1 ECO on its
-# database, with the 1.1 views ahead of the ECO configuration's run.
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(APPROVED_LIST) $(FLOORPLAN_DEF) $(PLACE_DEF)
+# make signoff signs off the newest release, 1.2, with all its own checks.
+# It also rebuilds 1.0 and the 1.1 ECO from their committed scripts and
+# compares their final DEFs and netlists with the checksums recorded at
+# their releases, so one run in a fresh clone is the release run of 1.2.
+signoff: $(FINAL_DEF) $(FINAL_NETLIST) $(ECO1_DEF) $(ECO1_NETLIST) $(ECO1_SYNTH_NETLIST) $(APPROVED_LIST)
+	@failed=""; \
+	for step in "release-checksums:$(MAKE) --no-print-directory check-release-checksums" \
+	        "release12:$(MAKE) --no-print-directory release12 release12-views" \
+	        "release12-signoff:$(MAKE) --no-print-directory release12-signoff"; do \
+	    name=$${step%%:*}; \
+	    echo "=== $$name"; \
+	    bash -c "$${step#*:}" || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff steps failed:$$failed"; exit 1; fi; \
+	echo "signoff steps passed"
+
+# make signoff-all runs all three configurations with their own checks:
+# 1.0, then the 1.1 ECO on its database, then 1.2.
+signoff-all: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(APPROVED_LIST) $(FLOORPLAN_DEF) $(PLACE_DEF)
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS) "eco1:$(MAKE) --no-print-directory eco1 eco1-synth" \
-	        "eco1-views:$(MAKE) --no-print-directory eco1-views" $(ECO1_SIGNOFF_STEPS); do \
+	        "eco1-views:$(MAKE) --no-print-directory eco1-views" $(ECO1_SIGNOFF_STEPS) \
+	        "release12:$(MAKE) --no-print-directory release12 release12-views" \
+	        "release12-signoff:$(MAKE) --no-print-directory release12-signoff"; do \
 	    name=$${step%%:*}; \
 	    echo "=== $$name"; \
 	    bash -c "$${step#*:}" || failed="$$failed $$name"; \

@@ -329,3 +329,124 @@ text and needed no change.
      - The plan gives them (plan 13). The RTL patch takes the write only out
        of the sweep, to word 5, with ``wstrb[0]``, as for CLEAR.
      - ``filter_registers``
+
+5 Review of release 1.2
+=======================
+
+The clock tree, SRAM clock, input register, scan order and hold sections of
+the plan (section 15) were reviewed from the plan and the Interface
+specification alone, by working a transfer in each direction between the
+clocks, the chain that changes clock domain in shift mode, an SRAM read and
+write at FF and SS, and an input register at the west edge through them.
+The following table keeps the findings, with the run or check that covers
+each. Run 14 is the release 1.2 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 8 26 12
+
+   * - Finding
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1 input registers miss by more than the derate
+     - An input register clocked 8 ps ahead of the mean still missed by
+       about 7 ps at FF, and 1,064 buffers in run 13 meant 40 to 50 ps per
+       input, which the stated miss did not explain.
+     - high
+     - The miss was traced to the reference register's early and the input
+       register's late arrival, with 16 ps of derate between them (plan
+       15.3). The lead is set from the placed tree and bounded by the spread
+       of register arrivals at SS.
+     - run 14, hold buffers behind ``s_axis_`` inputs; ``margins-release12``
+   * - RR-2 clock lead set at SS only
+     - The ``axil_clk`` lead was set at SS while hold is signed off at FF,
+       and one delay buffer is about 26 ps at SS.
+     - medium
+     - The chain ends with one buffer of the size nearest the aim (plan
+       15.1). The clock report gives both clocks' means at SS and FF.
+     - ``check-clocks-release12``; sign-off hold per corner
+   * - RR-3 two figures for the ``axil_clk`` lead
+     - Section 8.3 gave 90 ps and section 15.1 155 ps.
+     - low
+     - The plan names the source of each (extraction against the repair's
+       estimate).
+     - run 13 section 3
+   * - RR-4 domain change in shift mode
+     - The one link from a ``clk`` flop to an ``axil_clk`` flop carries the
+       58 ps uncertainty between the clocks.
+     - low
+     - None needed. The hold repair pads it like any crossing.
+     - sign-off ``hold/shift/FF``
+   * - RR-5 ``scan_out`` of the changing chain
+     - Chain 14 ends on an ``axil_clk`` flop while its port is timed against
+       ``clk``.
+     - low
+     - None needed. The constraints time that port path as a transfer from
+       ``axil_clk`` to ``clk``, with the 80 and 58 ps uncertainty, as 1.0
+       and 1.1 did.
+     - sign-off ``setup`` and ``hold`` in both modes
+   * - RR-6 order rule circular
+     - The chain for the ``axil_clk`` flops was chosen by the ``clk`` flops
+       that it would hold.
+     - low
+     - The chain is chosen first from the strips with room left for the
+       ``axil_clk`` flops, after the SRAM copies, input leaves and root
+       delay stand (plan 15.4).
+     - ``scan_order.rpt``; ``make scan-sim``
+   * - RR-7 event queue banks at FF
+     - The -30 ps aim at SS is about -17 ps at FF, and the 40 ps tolerance
+       is wider than the lead.
+     - medium
+     - The tolerance is the release's own bound and stays. The SRAM hold
+       buffers are counted per kind.
+     - run 14, SRAM hold buffers; ``check-clocks-release12``
+   * - RR-8 event queue write setup
+     - The lead costs write setup at SS.
+     - low
+     - None needed above the +30 ps goal.
+     - sign-off ``goals``
+   * - RR-9 state bank tolerance
+     - A state bank pin 40 ps early would leave bank 3 below the setup goal.
+     - medium
+     - The setup goal of sign-off holds every pin, whatever the tolerance
+       allows.
+     - sign-off ``goals``
+   * - RR-10 typical-only macro views
+     - Macro hold and setup are typical values with a 10% derate.
+     - low
+     - Figures that touch the macros are marked as estimates. A run with
+       the macro figures raised by 20% was not made.
+     - not covered
+   * - RR-11 trim by group mean
+     - The latest register of a group can lie up to 16 ps after its mean.
+     - medium
+     - The spread bound at SS and sign-off's bound on port registers at
+       every corner hold each register.
+     - ``check-clocks-release12``; sign-off ``clocks``
+   * - RR-12 input setup figure
+     - "Over 350 ps of slack" on the input paths could not be right with a
+       650 ps budget.
+     - low
+     - The plan gives the budget's share of the cycle instead.
+     - sign-off ``setup/func/SS``
+   * - RR-13 spread bound of two values
+     - Section 8.3 bounds the spread to 60 ps and 15.3 to 40 ps.
+     - low
+     - The plan says that 40 ps is the bound of 1.2 and 60 ps that of 1.0.
+     - ``check-clocks-release12``
+   * - RR-14 repair on estimates
+     - A margin of 0 on estimated parasitics still pays for skew that
+       extraction does not show.
+     - medium
+     - The last hold repair runs on sign-off's parasitics, and the buffers
+       of each repair are counted in run 14.
+     - run 14
+   * - RR-15 port timing outside the specification
+     - The input delays, the scan port timing and the pin skew between the
+       clocks are given in the plan and the constraints only.
+     - low
+     - None. The port budgets are the chip's side of the interface and stay
+       as they are.
+     - sign-off ``sdc``

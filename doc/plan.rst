@@ -360,3 +360,161 @@ of CLEAR, with its own hold buffers.
 The RTL is frozen at commit ``e358180``. A later change to ``rtl/`` needs a
 reason from a sign-off report, a review finding or a failing test, named in
 its commit message. The crossbar width is ``XBAR_BYTES = 32`` (run 00).
+
+15 Release 1.2
+==============
+
+Release 1.2 lays out the 1.1 netlist afresh, with the floorplan, pins,
+placement settings and scan flop swap of 1.0, so that its abstract (ports,
+pins, pin order and outline) equals that of 1.1. It changes the clock trees,
+the scan order and the hold repair, which gave the 1.1 layout 3,072 hold
+buffers, 8.5% of its placed cells. Run 13 gives the causes. Scan links
+between flops on different clock leaves took 1,157 buffers, the payload
+inputs 1,064, the transfers from ``axil_clk`` to ``clk`` 243 and the inputs
+of the two event queue banks 243.
+
+15.1 Clock trees
+----------------
+
+The tree builder keeps the 1.0 settings (LVT ``BUFx4`` to ``BUFx16f``, a skew
+bound of 20 ps, a slew aim of 60 ps, wires priced on M5) and places the root
+and trunk itself. Run 13 puts the spread of ``clk`` register arrivals at 16
+ps at FF, and no buffer kind traces back to the trunk, so a trunk of the
+project's own would not remove buffers. The steps after the tree are the
+following, in this order.
+
+* SRAM clock pins are hung on the register tree as in 1.0, and each copy
+  then moves up the tree to the level nearest the arrival stated for its
+  macro in ``flow/release12/macro_clocks.tsv`` (section 15.2).
+* The payload input registers (the 331 flops of ``u_ingress`` whose D input
+  comes from an ``s_axis_`` port through buffers only) get leaf buffers of
+  their own, one per leaf that held them, placed at each group's centroid.
+  Each is hung on the level of the tree, with up to two delay buffers
+  ahead of it, that brings the group's mean arrival at SS nearest 6 ps
+  ahead of the mean of all ``clk`` registers on the repair's estimate
+  (section 15.3).
+* ``axil_clk`` gets ``BUFx4`` delay buffers at its root until its mean
+  register arrival at SS, on the same estimate, lies just short of 15 ps
+  ahead of that of ``clk``. One more buffer is then tried in each size from
+  ``BUFx2`` to ``BUFx16f``, and the chain ends with whichever lies nearest
+  that aim.
+
+The built ``axil_clk`` tree serves 84 registers and reaches them about 155
+ps before the ``clk`` registers at SS on the repair's placement estimate
+(90 ps on sign-off's extraction of the 1.1 layout, run 13 section 3). Transfers between the clocks carry 58
+ps of hold uncertainty and the 5% derates on both trees, which share no
+cell. With the trees balanced on the estimate, 33 ``clk`` to ``axil_clk``
+endpoints needed about three buffers each and 14 ``axil_clk`` to ``clk``
+endpoints about five (run 14). Each picosecond by which ``axil_clk`` leads
+lowers the first need and raises the second, so the aim is a lead of 15 ps
+on the estimate. Extraction of the routed layout puts the delayed tree about
+18 ps later than the estimate does, so the stated offset of the release is
+0, and the layout's clock report holds the two means within 20 ps of each
+other at SS. Transfers between the clocks have at least a 1 ns window for
+setup.
+
+15.2 SRAM clocks
+----------------
+
+The macros' inputs need 50 ps of hold and 8 ps of uncertainty, which the
+clock-to-Q and wire of their driving flops cover on eight of the ten banks.
+The two event queue banks are driven by flops nearer the macro, and run 13
+needed about 20 ps more at FF there. The following table gives the stated
+arrival of each macro clock pin at SS against the ``clk`` register mean,
+with the setup slack at SS into its pins from run 13, which pays the lead.
+The read paths gain the lead. The figures rest on the typical-only macro
+views and are estimates.
+
+==========================  ==============  ====================  ==============
+Macro                       Stated arrival  Setup into pins, 1.1  Read setup, 1.1
+==========================  ==============  ====================  ==============
+``u_state`` banks 0 to 3    0 ps            55.2 to 84.9 ps       663.5 ps
+``u_counters`` banks 0 to 3 0 ps            63.6 to 95.9 ps       662.3 ps
+``u_events.u_bank_hi``      -30 ps          102.6 ps              596.8 ps
+``u_events.u_bank_lo``      -30 ps          114.7 ps              529.0 ps
+==========================  ==============  ====================  ==============
+
+The state and counter banks stay at the register mean, because state bank
+3 has only 25 ps above the +30 ps setup goal and none of them needed
+repair in run 13. The layout's clock report holds each pin within 40 ps of
+its stated arrival.
+
+15.3 Input registers
+--------------------
+
+The payload inputs have a minimum delay of 0 against the register whose
+clock arrival lies nearest the mean of all ``clk`` registers. For hold at
+FF, that reference's early arrival launches the data and the input
+register's late arrival captures it, so the 5% derates on about 160 ps of
+insertion add about 16 ps to the hold time, the 8 ps uncertainty and the
+register's own hold need, against the input buffer and wire (about 18 ps).
+An input register clocked at the mean therefore misses hold by about 12 ps
+at FF, and each miss takes one or two buffers of about 17 ps. Run 13
+counted 1,064 buffers behind these inputs with the 10 ps margin of 1.1.
+
+The input registers are clocked ahead of the mean, as far as the 40 ps
+bound on the spread of register arrivals at SS allows. The lead is set on
+the repair's estimate at SS, 6 ps, which extraction of the routed layout
+puts at about 12 ps at SS and 6 ps at FF (run 14). A first layout with an
+aim of 14 ps led by 23 ps at SS and spread the arrivals over 46.8 ps. This
+skew is used on purpose, and the following paths pay for it.
+
+* Setup of the input paths, whose capture clock comes earlier. These paths
+  have the 350 ps of the cycle that the 650 ps budget leaves, less the
+  input buffer, the wire, setup and uncertainty.
+* Hold of the paths from the input registers to the window, stamp and
+  rotator registers, whose launch comes earlier. Sign-off's hold check
+  covers them, and the hold buffers that they take are counted with the
+  other kinds in the run record.
+
+Sign-off holds registers on port paths within 30 ps of the mean at every
+corner. The layout's clock report of 1.2 holds the spread of ``clk``
+register arrivals at SS within 40 ps, tighter than the 60 ps of 1.0
+(section 8.3), so the lead is bounded by both.
+
+15.4 Scan order
+---------------
+
+The 16 chains are stitched by place after the first global placement, as in
+1.0, and ordered again after the tree, before any repair. Each chain keeps
+its ports and its length (430 or 431 flops). The ``clk`` leaves are dealt to
+the chains in order of their centroids from west to east, a leaf that
+straddles the end of a chain being split there. Within a chain the leaves
+follow from south to north, and the flops of a leaf follow by nearest
+distance. The chain that takes the 84 ``axil_clk`` flops is chosen first, as the
+one whose share of the ``clk`` leaves, with room left for those 84, lies
+nearest them in x. The ``axil_clk`` flops close that chain (chain 14 in
+the layout), which is the only chain that changes clock domain, once, from
+``clk`` to ``axil_clk``. The order is made after the SRAM copies, the
+input leaves and the ``axil_clk`` delay buffers stand, and before any
+repair. The order is written to
+``scan_order.rpt`` among the layout reports.
+
+A link between two flops of one leaf meets hold by about 19 ps with no
+buffer (run 13), because the 44 ps clock-to-QN of ``SDFH`` covers the SI hold
+time and the uncertainty. The remaining buffers of the scan paths sit at the
+leaf boundaries, at the ``scan_in`` and ``scan_out`` ports and on the one
+link between the clocks, which in shift mode carries the 58 ps uncertainty
+between them.
+
+15.5 Hold repair
+----------------
+
+Hold is repaired three times, each time on the ends that miss only.
+
+* After the tree, on estimated parasitics, to a margin of 0.
+* On global routes, to a margin of 0, for the misses that the routed clock
+  wires bring.
+* In the ECO on the routed layout, on sign-off's own parasitics, to a margin
+  of 3 ps, which covers the difference between the router's extraction and
+  sign-off's (1.6 ps on a scan input of the second routed layout). The same ECO repairs setup to +32 ps, the +30 ps goal of 1.2 and
+  2 ps for its new wires, because the repair's estimate of the port paths
+  ran about 14 ps ahead of sign-off on the first routed layout.
+
+The 1.0 margin of 10 ps padded ends that met hold, and on the clock
+estimates of the repair it also paid for about 32 ps of crossing skew that
+extraction does not show (run 13). The repair pads with
+``BUFx4_ASAP7_75t_R``, which gives 16.7 ps at FF, the most delay per cell and
+per area of the approved buffers (``BUFx2_ASAP7_75t_R`` gives 11.6 ps).
+The layout's own checks bound the hold buffers of the final layout to
+1,500, by the classification of ``make margins``.
