@@ -316,7 +316,8 @@ proc undo_chain {input net chain} {
 
 set groups [dict create]
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && [input_register $inst]} {
+    if {$::env(INPUT_CLOCK_OFFSET_PS) ne "" && [string match SDFH* [[$inst getMaster] getName]]
+        && [input_register $inst]} {
         dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
     }
 }

@@ -92,11 +92,7 @@ export MAX_ROUTING_LAYER     = M7
 # ----------------------------------------------------------------------------
 
 export HOLD_SLACK_MARGIN  ?= 0
-
-# The repair's estimate of the port paths ran about 14 ps ahead of sign-off
-# on the first routed layout, so setup is repaired to 15 ps before routing
-# and to the +30 ps goal in the ECO on sign-off's parasitics.
-export SETUP_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
 
 export HOLD_REPAIR_ARGS   ?= -hold_missed_only
 export HOLD_REPAIR_TCL    = $(DESIGN_DIR)/hold_repair.tcl

@@ -11,6 +11,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Clock ports
+# ----------------------------------------------------------------------------
+
+# The 1.1 abstract gives clk and axil_clk USE CLOCK, and 1.2 keeps it.
+foreach port {clk axil_clk} {
+    [$block findBTerm $port] setSigType CLOCK
+}
+
+# ----------------------------------------------------------------------------
 # Sign-off parasitics
 # ----------------------------------------------------------------------------
 
