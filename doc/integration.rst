@@ -229,3 +229,65 @@ A driver can tell the releases apart by ID, which answers OKAY at any time.
 The chip's LVS and timing must take the 1.1 netlist and models together with
 the 1.1 GDS, since the ECO adds cells and wires that the 1.0 views lack.
 
+
+11 Release 1.2
+==============
+
+Release 1.2 is a new layout of the 1.1 function under the 1.1 abstract. Its
+ports, pin shapes, pin order and outline equal those of 1.1, which sign-off's
+``frozen`` check compares against the 1.1 final DEF and ``make
+check-lef-pins`` against the committed 1.1 LEF, so the 1.2 views replace the
+1.1 views without a new floorplan. The function, the register map and the
+port budgets of section 4 are unchanged. The clock trees are new, so the
+clock insertion at both clock pins and the port timing of the models
+change, as the following table gives. The insertions are the mean register
+arrivals from the layout's clock report (``make check-clocks`` of 1.1 and
+``make check-clocks-release12``), midway between early and late.
+
+===============================  ==========  ==========  ==========  ==========
+Figure                           1.1 SS      1.2 SS      1.1 FF      1.2 FF
+===============================  ==========  ==========  ==========  ==========
+``clk`` insertion                256.5 ps    222.5 ps    157.2 ps    137.5 ps
+``axil_clk`` insertion           166.6 ps    214.2 ps    98.3 ps     125.9 ps
+``axil_clk`` less ``clk``        -89.9 ps    -8.3 ps     -58.9 ps    -11.6 ps
+===============================  ==========  ==========  ==========  ==========
+
+The port timing of the models follows from the insertions. The following
+table gives, per interface, how far the windows of the 1.2 functional
+models lie from those of 1.1, from the flat port timing that ``make
+check-model`` compares the models with (positive is later).
+
+======================  =====================  =====================
+Interface               SS                     FF
+======================  =====================  =====================
+``s_axis_`` inputs      -64 to +48 ps          -29 to +15 ps
+``s_axis_tready``       -37 to -30 ps          -24 to -16 ps
+``evt_`` outputs        -89 to +9 ps           -40 to +4 ps
+``evt_ready``           -41 to -30 ps          -17 to -3 ps
+``s_axil_`` inputs      -7 to +126 ps          +7 to +75 ps
+``s_axil_`` outputs     -3 to +138 ps          -1 to +62 ps
+scan ports              -210 to +22 ps         -84 to +7 ps
+======================  =====================  =====================
+
+The ``s_axil_`` windows move most, because ``axil_clk`` now reaches its
+registers within 20 ps of ``clk``'s mean, where 1.1 clocked them about 90
+ps earlier at SS. The ``clk`` tree is about 34 ps shorter at SS than in
+1.1. The chip must therefore do the following when it
+takes the 1.2 views.
+
+- Read the 1.2 timing models and time the chip again with propagated
+  clocks. The block's budgets still count from its mean register arrival,
+  so the AXI4-Lite side keeps its 800 ps budgets. Its signals now arrive
+  at and leave the block's registers up to 138 ps later at SS against the
+  ``axil_clk`` pin, and the chip's hold margin at ``s_axil_`` inputs moves
+  by the same amount.
+- Balance the chip's ``axil_clk`` branch to the block for the new
+  insertion, which now matches that of ``clk`` within 20 ps at SS. The 50
+  ps allowed between the two branches (section 4) is unchanged.
+- Nothing else: the pins, the LEF, the power pins and the scan chain ports
+  are those of 1.1, and the scan chains keep their ports and lengths (430
+  and 431 flops) in a new order.
+
+The 1.2 models were checked against flat timing with ``make
+release12-check-model``. They lie within 6.3 ps of it at SS and 5.0 ps at
+FF, in both modes, against the tolerance of 10 ps.

@@ -408,8 +408,8 @@ endpoints needed about three buffers each and 14 ``axil_clk`` to ``clk``
 endpoints about five (run 14). Each picosecond by which ``axil_clk`` leads
 lowers the first need and raises the second, so the aim is a lead of 15 ps
 on the estimate. Extraction of the routed layout puts the delayed tree about
-18 ps later than the estimate does, so the stated offset of the release is
-0, and the layout's clock report holds the two means within 20 ps of each
+14 ps later than the estimate does (8.3 ps ahead of ``clk`` in run 14), so
+the stated offset of the release is 0, and the layout's clock report holds the two means within 20 ps of each
 other at SS. Transfers between the clocks have at least a 1 ns window for
 setup.
 
@@ -455,7 +455,7 @@ counted 1,064 buffers behind these inputs with the 10 ps margin of 1.1.
 The input registers are clocked ahead of the mean, as far as the 40 ps
 bound on the spread of register arrivals at SS allows. The lead is set on
 the repair's estimate at SS, 6 ps, which extraction of the routed layout
-puts at about 12 ps at SS and 6 ps at FF (run 14). A first layout with an
+puts at up to 15 ps at SS and 8 ps at FF (run 14). A first layout with an
 aim of 14 ps led by 23 ps at SS and spread the arrivals over 46.8 ps. This
 skew is used on purpose, and the following paths pay for it.
 

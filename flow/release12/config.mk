@@ -75,7 +75,7 @@ export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L \
 # Aims in ps at SS on the placement estimate: the mean register arrival of
 # axil_clk less that of clk, and that of the payload input registers less
 # that of all clk registers. Extraction of the routed layout puts the first
-# about 18 ps later and the second about 9 ps earlier (run 14).
+# about 14 ps later and the second about 9 ps earlier (run 14).
 export AXIL_CLOCK_OFFSET_PS  ?= -15
 export INPUT_CLOCK_OFFSET_PS ?= -6
 

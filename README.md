@@ -9,11 +9,41 @@ connection and sends one 128-bit verdict record per chunk. It is a flat ASAP7
 block closed at 1.0 GHz (SS, 0.63 V, 100 C) on the yield-approved cell list,
 with about 35,900 placed cells and ten SRAM macros.
 
-<img src="doc/layout.png" alt="Routed layout, release 1.0" width="300"> <img src="doc/layout_1.1.png" alt="Routed layout, release 1.1" width="300">
+<img src="doc/layout.png" alt="Routed layout, release 1.0" width="240"> <img src="doc/layout_1.1.png" alt="Routed layout, release 1.1" width="240"> <img src="doc/layout_1.2.png" alt="Routed layout, release 1.2" width="240">
 
-The pictures show the routed 1.0 layout (`make picture`) and the 1.1 ECO layout (`make eco1-picture`), drawn from final DEFs equal to those of the run 12 release run.
+The pictures show the routed 1.0 layout (`make picture`) and the 1.1 ECO layout (`make eco1-picture`), drawn from final DEFs equal to those of the run 12 release run, and the 1.2 layout of run 14 (`make release12-picture`). `doc/clock_tree_1.2.png` draws the 1.2 clock trees.
 
 ## Status
+
+**Release 1.2 is laid out but not yet signed off.** It is a new layout of
+the 1.1 function under the 1.1 abstract (`flow/release12`, `make
+release12`), with clock leaves of its own for the payload input registers,
+a delay chain that brings `axil_clk` to the insertion of `clk`, SRAM clock
+pins at stated arrivals, scan chains ordered by clock leaf after the tree
+and hold repair on missing ends only (`doc/plan.rst`, section 15). Run 13
+(`runs/13_hold_cause.rst`) gives the causes of the 1.1 hold buffers and run
+14 (`runs/14_release12.rst`) the trials and the layout. The following
+table gives the 1.2 figures against the 1.2 targets, from the layout of
+run 14, built from the scripts of commit `b1661dc`, by sign-off's checks run with `--only` and by the
+project's own checks. No whole sign-off run and no release run have been
+made on it (see Open).
+
+| Target | Limit | Release 1.1 | Release 1.2 | Source |
+|---|---|---|---|---|
+| Hold buffers (`make margins` classification) | <= 1,500 | 3,072 | 883 | `make margins-release12` |
+| Setup, SS, `func` | >= +30 ps | +34.0 ps | +33.0 ps | sign-off `slack`, `goals` |
+| Hold, FF and SS, both modes | >= 0 | +3.6 ps; +17.1 ps | +2.5 ps; +15.1 ps | sign-off `slack` |
+| Cell area | < 5,756.9 um2 | 5,756.9 um2 | 5,568.2 um2 | sign-off `placement`, `goals` |
+| Power, same workload and window | < 60.12 mW | 60.12 mW | 60.015 mW (estimate: SRAMs typical only) | sign-off `power`, `goals` |
+| Ports, pins, pin order, outline of 1.1 | unchanged | -- | unchanged | sign-off `frozen`, `make check-lef-pins` |
+| Register arrival spread, `clk`, SS | <= 40 ps | 27.7 ps | 33.9 ps | `make check-clocks-release12` |
+| Mean insertion, `axil_clk` less `clk`, SS | within 20 ps | -89.9 ps | -8.3 ps | `make check-clocks-release12` |
+| SRAM clock pins against stated arrival, SS | within 40 ps | -- | 16.3 ps at most | `make check-clocks-release12` |
+| Scan chains; clock domain changes | 16; fewest | 16; -- | 16 of 430 and 431 flops; 1 | `make scan-sim`, `scan_order.rpt` |
+| Equivalence with the 1.1 RTL | proved | EQUIVALENT | EQUIVALENT | `make release12-equivalence` |
+| Approved cells; SLVT share | 0 outside; <= 25% | 0; 4.1% | 0; 4.3% | `scripts/check_cells.tcl`, `scripts/slvt_share.tcl` |
+| 1.0 and 1.1 rebuilt to their checksums | equal | -- | equal | `make check-release-checksums` |
+| 1.2 timing models against flat timing | within 10 ps | 7.1 ps | 6.3 ps | `make release12-check-model` |
 
 **Release 1.1 is commit `2bc7c76`.** It adds the FILTER
 register, the record filter and ID revision 2 (`doc/interface.rst`, section
@@ -92,6 +122,19 @@ margins of this layout: no endpoint within 20 ps of setup at SS, 49 within
 paths.
 
 ## Open
+
+Release 1.2:
+
+- No whole sign-off run of `signoff/payload_verifier_release12.toml` and
+  no release run (`make signoff RELEASE=1` in a fresh clone) have been
+  made. Its `record` rows are not yet in `runs/signoff.csv`. The bench,
+  coverage, mutants, crossings, DRC, LVS, IR drop and the planted faults of
+  the 1.2 configuration were not run on the 1.2 layout.
+- Hold at FF is +2.5 ps, with the ECO's margin of 3 ps on the router's
+  extraction.
+- The SRAM clock figures rest on typical-only macro views and are
+  estimates. A run with the macro figures raised by 20% (design review
+  RR-10) was not made.
 
 Release 1.1:
 
@@ -200,13 +243,20 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make final` | clock trees, routing, ECO stage, GDS |
 | `make margins` | endpoints near their setup and hold limits from the sign-off run, and the hold buffers by path kind |
 | `make eco-trial` | the ECO stage on a copy of the routed layout with planted setup and hold misses, timed by sign-off |
-| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks (approved cells, SLVT share, floorplan, clock skew and insertion, equivalence, scan shift simulation, four-state reset check, ECO trial, abstract and timing model checks, CRC and pattern checker mutant proofs, margins) for release 1.0, then the 1.1 ECO, its views, the ECO configuration's sign-off run and its own checks (abstract and timing model checks of the 1.1 views, approved cells, SLVT share, floorplan, clock report, equivalence, scan shift simulation, four-state reset check); with `RELEASE=1` both sign-off runs hold the release bars, which makes it the release run |
+| `make signoff` | release 1.2: rebuilds 1.0 and the 1.1 ECO and compares their final DEFs and netlists with `views/release_checksums.sha256`, then the 1.2 layout and views, the 1.2 configuration's sign-off run and its own checks (pin comparison with the 1.1 LEF, abstract and timing model checks, approved cells, SLVT share, floorplan, clock report with the 1.2 bounds, hold buffers against 1,500, equivalence, scan shift simulation, four-state reset check); with `RELEASE=1` the sign-off run holds the release bars, which makes it the release run |
+| `make signoff-all` | the sign-off runs and own checks of all three configurations: 1.0 (with its ECO trial, checks and proofs), the 1.1 ECO, then 1.2 |
+| `make release12` | release 1.2: the 1.1 netlist laid out with the 1.2 clock, scan and hold scripts of `flow/release12`, its ECO and GDS (`build/layout/payload_verifier_release12.*`); `make release12-place`, `-cts`, `-grt` and `-route` stop earlier |
+| `make release12-views`, `make views` | the 1.2 hand-off views under `build/views_release12`; the LEF and Liberty files are committed under `views/release_1.2/`. `make base-views` and `make eco1-views` build those of 1.0 and 1.1 |
+| `make check-clocks-release12`, `make margins-release12`, `make check-lef-pins` | the 1.2 clock report with its bounds, the hold buffers by kind against 1,500 and beside 1.1's, and the 1.2 LEF's pins against the 1.1 LEF |
+| `make release-checksums`, `make check-release-checksums` | write and check the checksums of the released 1.0 and 1.1 final DEFs and netlists |
+| `make hold-cause` | run 13: the causes of the hold buffers of the 1.1 layout |
+| `make release12-picture`, `make release12-clock-picture` | `doc/layout_1.2.png` and `doc/clock_tree_1.2.png` |
 | `make eco1` | release 1.1: the ECO on the routed 1.0 database, its final report, DEF, netlist and GDS (`build/layout/payload_verifier_eco1.*`) |
 | `make eco1-source`, `make eco1-synth` | the 1.1 sources (committed sources with the patches of `eco/`) in `build/eco1/src`, and their synthesis |
-| `make eco1-views` | the 1.1 hand-off views under `build/views_eco1`; the LEF and Liberty files are committed under `views/release_1.1/` (also built by `make views`) |
+| `make eco1-views` | the 1.1 hand-off views under `build/views_eco1`; the LEF and Liberty files are committed under `views/release_1.1/` |
 | `make eco1-signoff` | the ECO configuration's sign-off run and its own checks |
 | `make eco1-check-lef`, `make eco1-check-model` | the checks of `make check-lef` and `make check-model` on the 1.1 views, against the ECO layout's flat timing |
-| `make views` | the hand-off views under `build/views`, from sign-off's extraction: database, GDS, LEF, netlists, SPEF, SDC of each mode, Liberty of each mode at SS and FF (listed in `doc/integration.rst`, section 8); the LEF and Liberty files are committed under `views/` |
+| `make base-views` | the 1.0 hand-off views under `build/views`, from sign-off's extraction: database, GDS, LEF, netlists, SPEF, SDC of each mode, Liberty of each mode at SS and FF (listed in `doc/integration.rst`, section 8); the LEF and Liberty files are committed under `views/` |
 | `make check-lef`, `make check-model` | the abstract against the GDS, pin table and tracks; the models at a small top level against flat timing (`make view-reference` first) |
 | `make bench` | the testbench runs on the RTL |
 | `make model` | the Murphi models (needs the `rumur` package; not in CI) |
