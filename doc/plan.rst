@@ -425,14 +425,14 @@ with the setup slack at SS into its pins from run 13, which pays the lead.
 The read paths gain the lead. The figures rest on the typical-only macro
 views and are estimates.
 
-==========================  ==============  ====================  ==============
-Macro                       Stated arrival  Setup into pins, 1.1  Read setup, 1.1
-==========================  ==============  ====================  ==============
-``u_state`` banks 0 to 3    0 ps            55.2 to 84.9 ps       663.5 ps
-``u_counters`` banks 0 to 3 0 ps            63.6 to 95.9 ps       662.3 ps
-``u_events.u_bank_hi``      -30 ps          102.6 ps              596.8 ps
-``u_events.u_bank_lo``      -30 ps          114.7 ps              529.0 ps
-==========================  ==============  ====================  ==============
+============================  ==============  ====================  ===============
+Macro                         Stated arrival  Setup into pins, 1.1  Read setup, 1.1
+============================  ==============  ====================  ===============
+``u_state`` banks 0 to 3      0 ps            55.2 to 84.9 ps       663.5 ps
+``u_counters`` banks 0 to 3   0 ps            63.6 to 95.9 ps       662.3 ps
+``u_events.u_bank_hi``        -30 ps          102.6 ps              596.8 ps
+``u_events.u_bank_lo``        -30 ps          114.7 ps              529.0 ps
+============================  ==============  ====================  ===============
 
 The state and counter banks stay at the register mean, because state bank
 3 has only 25 ps above the +30 ps setup goal and none of them needed
