@@ -73,6 +73,7 @@ C       pins placed from the 1.1 abstract                      +58.8 ps    839  
 D       input aim 6 ps at SS on the estimate                   +58.2 ps    827         27.3 ps     pass
 E       ECO hold margin 3 ps, clock ports USE CLOCK            +58.2 ps    831         27.3 ps     pass
 F       setup margin 0 before routing                          +33.0 ps    883         33.9 ps     pass
+G       as F without the input register leaves, 4 threads      +12.1 ps    885         --          --
 ======  =====================================================  ==========  ==========  ==========  ========
 
 Setup is sign-off's worst in ``func`` at SS on the routed layout, before
@@ -99,11 +100,21 @@ before routing had sized up. A power recovery in its ECO (``repair_timing
 routing, since the fixed pins had given E 58 ps of setup, and is the
 release layout.
 
+Layout G leaves the input register leaves out (an empty
+``INPUT_CLOCK_OFFSET_PS``) and was built at 4 threads in a build folder of
+its own. It ended with 885 hold buffers, against 883 for F, and drew
+59.946 mW, with 2.267 mW in its clock tree. So at the routed layout the
+input leaves saved few buffers, where the tree trials had shown about 250
+fewer after the tree. Its setup of +12.1 ps misses the goal, and it differs
+from F in the thread count as well, so it was not taken further. Whether
+the leaves pay for their 0.08 mW is open.
+
 4. Release layout
 =================
 
 The figures of this section are those of layout F, built by ``make
-release12 release12-views`` at 12 threads from commit ``b1661dc``. A build
+release12 release12-views`` at 12 threads (``THREADS=12``) from commit
+``b1661dc``; a run that should rebuild it uses the same count. A build
 of layout E in an empty build folder gave the same routed DEF, byte for
 byte.
 

@@ -132,6 +132,11 @@ Release 1.2:
   the 1.2 configuration were not run on the 1.2 layout.
 - Hold at FF is +2.5 ps, with the ECO's margin of 3 ps on the router's
   extraction.
+- Layout F was built at `THREADS=12`. Layout G, without the input register
+  leaves and at 4 threads, ended with 885 hold buffers against F's 883, so
+  whether the leaves pay for their 0.08 mW of clock power is open, and it
+  was not checked whether the thread count changes the layout (run 14,
+  section 3).
 - The SRAM clock figures rest on typical-only macro views and are
   estimates. A run with the macro figures raised by 20% (design review
   RR-10) was not made.
