@@ -105,8 +105,8 @@ Layout G leaves the input register leaves out (an empty
 its own. It ended with 885 hold buffers, against 883 for F, and drew
 59.946 mW, with 2.267 mW in its clock tree. So at the routed layout the
 input leaves saved few buffers, where the tree trials had shown about 250
-fewer after the tree. Its setup of +12.1 ps misses the goal, and it differs
-from F in the thread count as well, so it was not taken further. Whether
+fewer after the tree. Its setup of +12.1 ps misses the goal, so it was not
+taken further. Whether
 the leaves pay for their 0.08 mW is open.
 
 4. Release layout
@@ -114,9 +114,11 @@ the leaves pay for their 0.08 mW is open.
 
 The figures of this section are those of layout F, built by ``make
 release12 release12-views`` at 12 threads (``THREADS=12``) from commit
-``b1661dc``; a run that should rebuild it uses the same count. A build
-of layout E in an empty build folder gave the same routed DEF, byte for
-byte.
+``b1661dc``. The scripts of commit ``11e330f``, which differ only in a
+comment of ``flow/release12/config.mk``, rebuilt it in an empty build
+folder at 8 threads to the same final DEF and netlist, byte for byte, and
+a build of layout E in an empty build folder had given the same routed
+DEF as well.
 
 4.1 Hold buffers
 ----------------

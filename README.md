@@ -24,7 +24,7 @@ and hold repair on missing ends only (`doc/plan.rst`, section 15). Run 13
 (`runs/13_hold_cause.rst`) gives the causes of the 1.1 hold buffers and run
 14 (`runs/14_release12.rst`) the trials and the layout. The following
 table gives the 1.2 figures against the 1.2 targets, from the layout of
-run 14, built from the scripts of commit `b1661dc`, by sign-off's checks run with `--only` and by the
+run 14, built from the scripts of commit `b1661dc` (an empty build folder at 8 threads gave the same final DEF and netlist, byte for byte), by sign-off's checks run with `--only` and by the
 project's own checks. No whole sign-off run and no release run have been
 made on it (see Open).
 
@@ -132,11 +132,9 @@ Release 1.2:
   the 1.2 configuration were not run on the 1.2 layout.
 - Hold at FF is +2.5 ps, with the ECO's margin of 3 ps on the router's
   extraction.
-- Layout F was built at `THREADS=12`. Layout G, without the input register
-  leaves and at 4 threads, ended with 885 hold buffers against F's 883, so
-  whether the leaves pay for their 0.08 mW of clock power is open, and it
-  was not checked whether the thread count changes the layout (run 14,
-  section 3).
+- Layout G, without the input register leaves, ended with 885 hold
+  buffers against F's 883 and missed the setup goal, so whether the leaves
+  pay for their 0.08 mW of clock power is open (run 14, section 3).
 - The SRAM clock figures rest on typical-only macro views and are
   estimates. A run with the macro figures raised by 20% (design review
   RR-10) was not made.
