@@ -302,8 +302,12 @@ activity.
 ===================
 
 * No whole sign-off run of the 1.2 configuration and no release run. The
-  figures above come from sign-off runs with ``--only``.
-* The crossing and reset checks, DRC, LVS, IR drop, the bench, coverage,
-  mutants and the planted faults of the 1.2 configuration.
+  figures above come from sign-off runs with ``--only``. A last one,
+  ``--only bench,size,placement,routing,power,slack,exceptions,constrained,record
+  --record``, passed its eight checks on layout F (bench 16 of 16, 256 Gb/s,
+  9 cycles) and wrote the 15 rows of ``payload_verifier_release12`` in
+  ``runs/signoff.csv``.
+* The crossing and reset checks, DRC, LVS, IR drop, coverage, mutants and
+  the planted faults of the 1.2 configuration.
 * The closing lines of a whole sign-off report of 1.2, which no run has
   made yet.

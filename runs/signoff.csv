@@ -29,3 +29,18 @@ payload_verifier_eco1,setup_slack_ns,0.033972
 payload_verifier_eco1,synth_cells,29833
 payload_verifier_eco1,timed_endpoints,30102
 payload_verifier_eco1,wire_length_um,299248
+payload_verifier_release12,bench_throughput_gbps,256
+payload_verifier_release12,bench_verdict_latency_cycles,9
+payload_verifier_release12,cell_area_um2,5568.25
+payload_verifier_release12,core_area_um2,29879.9
+payload_verifier_release12,die_area_um2,31422.8
+payload_verifier_release12,excepted_endpoints,8
+payload_verifier_release12,exceptions,5
+payload_verifier_release12,hold_slack_ns,0.002541
+payload_verifier_release12,max_delays_ns,3
+payload_verifier_release12,period_ns,1
+payload_verifier_release12,power_mw,60.0152
+payload_verifier_release12,setup_slack_ns,0.032977
+payload_verifier_release12,synth_cells,29833
+payload_verifier_release12,timed_endpoints,30102
+payload_verifier_release12,wire_length_um,294764

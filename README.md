@@ -127,9 +127,11 @@ Release 1.2:
 
 - No whole sign-off run of `signoff/payload_verifier_release12.toml` and
   no release run (`make signoff RELEASE=1` in a fresh clone) have been
-  made. Its `record` rows are not yet in `runs/signoff.csv`. The bench,
-  coverage, mutants, crossings, DRC, LVS, IR drop and the planted faults of
-  the 1.2 configuration were not run on the 1.2 layout.
+  made. Its 15 `record` rows in `runs/signoff.csv` come from a run with
+  `--only bench,size,placement,routing,power,slack,exceptions,constrained,record
+  --record`, in which all eight checks passed (bench 16 of 16). Coverage,
+  mutants, crossings, DRC, LVS, IR drop and the planted faults of the 1.2
+  configuration were not run on the 1.2 layout.
 - Hold at FF is +2.5 ps, with the ECO's margin of 3 ps on the router's
   extraction.
 - Layout G, without the input register leaves, ended with 885 hold
