@@ -284,6 +284,10 @@ takes the 1.2 views.
 - Balance the chip's ``axil_clk`` branch to the block for the new
   insertion, which now matches that of ``clk`` within 20 ps at SS. The 50
   ps allowed between the two branches (section 4) is unchanged.
+- Time hold at FF inside the block flat with the chip, from the 1.2
+  netlist and SPEF. The block closes hold at FF with 2.5 ps to spare, and
+  flat timing can read hold inside a block a few picoseconds worse than
+  the block timed alone.
 - Nothing else: the pins, the LEF, the power pins and the scan chain ports
   are those of 1.1, and the scan chains keep their ports and lengths (430
   and 431 flops) in a new order.

@@ -14,8 +14,8 @@ Run 14: release 1.2, a new layout of the 1.1 function
 Release 1.2 lays out the 1.1 netlist again, under the 1.1 abstract, with
 the clock structure, scan order and hold repair of the plan (section 15).
 Run 13 gave the causes of the 3,072 hold buffers of 1.1. This run records
-how each change was judged at the clock tree, and the figures of the layout
-that was kept.
+how each change was judged at the clock tree, the figures of the layout
+that was kept, and its release run.
 
 2. Trials at the clock tree
 ===========================
@@ -118,7 +118,8 @@ release12 release12-views`` at 12 threads (``THREADS=12``) from commit
 comment of ``flow/release12/config.mk``, rebuilt it in an empty build
 folder at 8 threads to the same final DEF and netlist, byte for byte, and
 a build of layout E in an empty build folder had given the same routed
-DEF as well.
+DEF as well. The release run of section 6 rebuilt layout F from a fresh
+clone of commit ``4d4b118``, again to the same final DEF and netlist.
 
 4.1 Hold buffers
 ----------------
@@ -178,6 +179,14 @@ Macro                      Stated  SS       FF
 ``u_events`` low bank      -30     -28.1    -11.0
 =========================  ======  =======  =======
 
+The report loads both corners in one session. With several corners
+loaded, a divided clock can take the slow corner's latency up to its
+divider at the fast corner too, and ``axil_clk`` is divided from ``clk``.
+The fast rows were therefore read again in a session with only the fast
+corner loaded, from a scratch copy of the script (not committed) and the
+SDC's driving cell taken from the FF library. Both fast rows and the SRAM
+offsets at FF were equal to the last decimal.
+
 ``doc/clock_tree_1.2.png`` (``make release12-clock-picture``) draws both
 trees from the final DEF: the ``clk`` trunk and leaves, the input register
 leaves at the west edge, the SRAM copies and the ``axil_clk`` tree with the
@@ -201,7 +210,9 @@ shift  TT      +4.627 ns   +7.4 ps
 shift  FF      +4.700 ns   +2.5 ps
 =====  ======  ==========  =========
 
-1.1 had +34.0 ps of setup at SS and +3.6 ps of hold at FF.
+1.1 had +34.0 ps of setup at SS and +3.6 ps of hold at FF. The release run
+of section 6 gave the same slacks in every mode and corner, and the same
+power, area and wire length.
 
 The closing lines of that run follow, cut at 120 characters. ``rebuilt``
 failed there because the committed views were still those of layout E when
@@ -294,20 +305,55 @@ Sign-off ``--only`` with ``power``                 about 50
 Own checks of 1.2                                  about 25
 =================================================  ==========
 
-A tree trial took about 35 seconds at 4 threads. Most of the power check's
+The times of the release run are given in section 6. A tree trial took about 35 seconds at 4 threads. Most of the power check's
 time is the single-threaded build of the simulation model for the
 activity.
 
-6. What was not run
+6. Release run
+==============
+
+Commit ``4d4b118`` was cloned beside the locked limits, with an empty build
+folder and an empty home folder, and ran ``make signoff RELEASE=1
+SIGNOFF_CORES=12 THREADS=8`` alone on the machine. It took 167 minutes and
+ended with ``signoff steps passed``. The following table gives its steps in
+order, with the times read from the files that each wrote.
+
+=====================================================  ========  ==========
+Step                                                   Ended at  Minutes
+=====================================================  ========  ==========
+1.0 synthesis to GDS                                   22:21     4
+1.1 ECO and GDS                                        22:24     3
+1.0 and 1.1 checksums, 1.2 layout to GDS               22:28     4
+1.2 extraction and views                               22:30     2
+1.2 LEF, pin and model checks                          22:37     7
+1.2 sign-off with the release bars                     01:01     144
+1.2 own checks                                         01:04     3
+=====================================================  ========  ==========
+
+Its final DEF and netlist of 1.2 equal those of layout F, byte for byte,
+and the 1.0 and 1.1 rebuilds equal their release checksums. Every own
+check passed with the figures of section 4. The sign-off run passed all 32
+checks that apply, among them the crossing and reset checks, DRC, LVS, IR
+drop (1.46% on VDD and 1.68% on VSS, estimates), coverage (99.79% of lines,
+99.11% of branches), mutants (29 of 30 and 19 of 20) and the 13 planted
+faults. Its closing lines were these::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 4225 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_throughput_gbps=256 bench_verdict_latency_cycles=9 synth_cells=29833 die_area_um2=31423
+      core_area_um2=29880 cell_area_um2=5568.2 wire_length_um=2.9476e+05 power_mw=60.015 period_ns=1
+      setup_slack_ns=0.032977 hold_slack_ns=0.002541 timed_endpoints=30102 exceptions=5 excepted_endpoints=8 max_delays_ns=3
+    SIGNOFF PASS payload_verifier_release12: 32 passed; not applicable: antenna, levels
+
+The routed layout's timing before the ECO (``slack`` and ``electrical`` on
+``release12_route``) fails hold by 4.0 ps at FF, and the flow goes on to
+the ECO, which repairs it. Make runs that step for its report and ignores
+its result.
+
+7. What was not run
 ===================
 
-* No whole sign-off run of the 1.2 configuration and no release run. The
-  figures above come from sign-off runs with ``--only``. A last one,
-  ``--only bench,size,placement,routing,power,slack,exceptions,constrained,record
-  --record``, passed its eight checks on layout F (bench 16 of 16, 256 Gb/s,
-  9 cycles) and wrote the 15 rows of ``payload_verifier_release12`` in
-  ``runs/signoff.csv``.
-* The crossing and reset checks, DRC, LVS, IR drop, coverage, mutants and
-  the planted faults of the 1.2 configuration.
-* The closing lines of a whole sign-off report of 1.2, which no run has
-  made yet.
+* A run with the macro timing figures raised by 20% (design review RR-10).
+* Layout G was not taken through the ECO, so the value of the input
+  register leaves rests on the comparison of section 3.

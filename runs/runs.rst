@@ -30,7 +30,7 @@ Run  Stage reached        WNS        TNS    Hold WNS   Overflow  DRC    Area    
 11   GDS, release 1.0     +35.5 ps   0      +4.6 ps    0         0      14,741 um2  50%
 12   ECO 1.1, release     +34.0 ps   0      +3.6 ps    --        0      --          50%
 13   hold causes of 1.1   --         --     --         --        --     --          --
-14   GDS, release 1.2     +33.0 ps   0      +2.5 ps    0         --     --          49%
+14   GDS, release 1.2     +33.0 ps   0      +2.5 ps    0         0      14,557 um2  49%
 ===  ===================  =========  =====  =========  ========  =====  ==========  ===========
 
 Run 01 is the flow through placement with ideal clocks, before any hold
@@ -58,6 +58,8 @@ clone beside the locked limits passed both configurations with the release
 bars, and every own check, in 224 minutes. Run 13 changes nothing and splits the
 hold need of each of the 3,072 hold buffers of the 1.1 layout into its
 causes. Run 14 is release 1.2, a new layout of the 1.1 function under the
-1.1 abstract, with the trials at the clock tree that led to it; its figures
-come from sign-off runs with ``--only`` and from the own checks, and its DRC
-was not run.
+1.1 abstract, with the trials at the clock tree that led to it. Release
+1.2 is commit 4d4b118, where ``make signoff RELEASE=1`` in a fresh clone
+beside the locked limits rebuilt 1.0 and 1.1 to their checksums and passed
+the 1.2 configuration with the release bars, and every own check, in 167
+minutes.

@@ -15,18 +15,25 @@ The pictures show the routed 1.0 layout (`make picture`) and the 1.1 ECO layout 
 
 ## Status
 
-**Release 1.2 is laid out but not yet signed off.** It is a new layout of
-the 1.1 function under the 1.1 abstract (`flow/release12`, `make
-release12`), with clock leaves of its own for the payload input registers,
-a delay chain that brings `axil_clk` to the insertion of `clk`, SRAM clock
-pins at stated arrivals, scan chains ordered by clock leaf after the tree
-and hold repair on missing ends only (`doc/plan.rst`, section 15). Run 13
+**Release 1.2 is commit `4d4b118`.** It is a new layout of the 1.1
+function under the 1.1 abstract (`flow/release12`, `make release12`), with
+clock leaves of its own for the payload input registers, a delay chain
+that brings `axil_clk` to the insertion of `clk`, SRAM clock pins at stated
+arrivals, scan chains ordered by clock leaf after the tree and hold repair
+on missing ends only (`doc/plan.rst`, section 15). Run 13
 (`runs/13_hold_cause.rst`) gives the causes of the 1.1 hold buffers and run
-14 (`runs/14_release12.rst`) the trials and the layout. The following
-table gives the 1.2 figures against the 1.2 targets, from the layout of
-run 14, built from the scripts of commit `b1661dc` (an empty build folder at 8 threads gave the same final DEF and netlist, byte for byte), by sign-off's checks run with `--only` and by the
-project's own checks. No whole sign-off run and no release run have been
-made on it (see Open).
+14 (`runs/14_release12.rst`) the trials, the layout and the release run. A
+fresh clone of commit `4d4b118` beside the locked limits, with an empty
+home folder and an empty build folder, ran `make signoff RELEASE=1
+SIGNOFF_CORES=12 THREADS=8` in 167 minutes. It rebuilt 1.0 and the 1.1 ECO
+to their recorded checksums, built the 1.2 layout and views, and ran the
+1.2 configuration's sign-off with the release bars, which ended with
+SIGNOFF PASS (32 checks passed, with the frozen 1.1 abstract, the 1.2
+goals, the 13 planted faults, the committed 1.2 views and the record
+judged). Every own check of 1.2 passed. Its final DEF and netlist equal
+those of layout F in run 14, from which the pictures are drawn. The
+following table gives the 1.2 figures against the 1.2 targets, all from
+that release run.
 
 | Target | Limit | Release 1.1 | Release 1.2 | Source |
 |---|---|---|---|---|
@@ -44,6 +51,13 @@ made on it (see Open).
 | Approved cells; SLVT share | 0 outside; <= 25% | 0; 4.1% | 0; 4.3% | `scripts/check_cells.tcl`, `scripts/slvt_share.tcl` |
 | 1.0 and 1.1 rebuilt to their checksums | equal | -- | equal | `make check-release-checksums` |
 | 1.2 timing models against flat timing | within 10 ps | 7.1 ps | 6.3 ps | `make release12-check-model` |
+| Throughput; verdict latency | 256 Gb/s; <= 16 cycles | 256 Gb/s; 9 cycles | 256 Gb/s; 9 cycles | sign-off `bench` (16 of 16 runs) |
+| Static IR drop per rail | <= 2% | 1.46% VDD, 1.68% VSS | 1.46% VDD, 1.68% VSS (estimate) | sign-off `ir` |
+| DRC, LVS, routing | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.79%, 99.11% | 99.79%, 99.11% | sign-off `coverage` |
+| Planted faults caught | all | 7 of 7 | 13 of 13 | sign-off `faults` |
+| Committed 1.2 views equal to a rebuild | all | 5 of 5 | 5 of 5 | sign-off `rebuilt` |
 
 **Release 1.1 is commit `2bc7c76`.** It adds the FILTER
 register, the record filter and ID revision 2 (`doc/interface.rst`, section
@@ -125,15 +139,13 @@ paths.
 
 Release 1.2:
 
-- No whole sign-off run of `signoff/payload_verifier_release12.toml` and
-  no release run (`make signoff RELEASE=1` in a fresh clone) have been
-  made. Its 15 `record` rows in `runs/signoff.csv` come from a run with
-  `--only bench,size,placement,routing,power,slack,exceptions,constrained,record
-  --record`, in which all eight checks passed (bench 16 of 16). Coverage,
-  mutants, crossings, DRC, LVS, IR drop and the planted faults of the 1.2
-  configuration were not run on the 1.2 layout.
 - Hold at FF is +2.5 ps, with the ECO's margin of 3 ps on the router's
-  extraction.
+  extraction. Flat timing of the chip can read hold inside a block a few
+  picoseconds worse than the block alone, so the chip must time the
+  block's FF hold flat (`doc/integration.rst`, section 11).
+- The 15 `record` rows of the 1.2 configuration in `runs/signoff.csv` were
+  written by a run with `--only` on the same layout. The release run's
+  `record` check compared its figures with them, and all 15 were equal.
 - Layout G, without the input register leaves, ended with 885 hold
   buffers against F's 883 and missed the setup goal, so whether the leaves
   pay for their 0.08 mW of clock power is open (run 14, section 3).
