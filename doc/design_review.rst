@@ -416,9 +416,10 @@ each. Run 14 is the release 1.2 layout.
    * - RR-10 typical-only macro views
      - Macro hold and setup are typical values with a 10% derate.
      - low
-     - Figures that touch the macros are marked as estimates. A run with
-       the macro figures raised by 20% was not made.
-     - not covered
+     - Figures that touch the macros are marked as estimates. With the
+       macro figures raised by 20%, 1.2 misses hold at FF by 5.9 ps on 45
+       pins of four macros, where 1.1 keeps 2.9 ps. This stays open.
+     - run 14, section 4.6; ``make macro-derate-release12``
    * - RR-11 trim by group mean
      - The latest register of a group can lie up to 16 ps after its mean.
      - medium

@@ -288,6 +288,38 @@ its make target, and passed.
 * Approved cells: PASS, 109,509 instances. SLVT share 4.3%.
 * Release checksums of 1.0 and 1.1: PASS, 4 files as released.
 
+4.6 SRAM figures raised by 20%
+------------------------------
+
+The SRAM views are typical only, and the constraints give their delays a
+10% derate (design review RR-10). ``make macro-derate-release12`` times
+the final layout on sign-off's parasitics, one corner a session, first as
+constrained and then with the SRAM delays derated to 0.70 early and 1.30
+late and their setup and hold needs raised by 20%. Its worst slacks as
+constrained equal sign-off's. The following table gives the slack of the
+paths into and out of the SRAMs for 1.1 (its final DEF and sign-off
+parasitics, with the same script) and for 1.2 (ps).
+
+=====  =========  ================  ===============  ===============
+Check  Corner     Paths             1.1 raised       1.2 raised
+=====  =========  ================  ===============  ===============
+setup  SS         into SRAMs        +128.0           +157.7
+setup  SS         out of SRAMs      +485.4           +517.7
+hold   SS         into SRAMs        +74.6            +50.8
+hold   SS         out of SRAMs      +110.7           +111.1
+hold   FF         into SRAMs        +2.9             -5.9
+hold   FF         out of SRAMs      +118.4           +124.3
+=====  =========  ================  ===============  ===============
+
+With the raised figures, 45 SRAM input pins of 1.2 miss hold at FF, in
+``u_counters`` bank 1, ``u_state`` bank 1 and both event queue banks. Their
+hold slack as constrained is +4.1 ps, against +12.9 ps in 1.1, because
+the 1.2 hold repair aims at 0 ps after the tree and 3 ps in the ECO,
+where 1.1 aimed at 10 ps. The hold need of
+those pins grows by 10 ps with the raise. This is listed as open and the
+layout is unchanged. The script was seen to fail, with "no path found" in
+every group, on constraints without clocks (``tests/cases/no_clocks.sdc``).
+
 5. Run times
 ============
 
@@ -354,6 +386,5 @@ its result.
 7. What was not run
 ===================
 
-* A run with the macro timing figures raised by 20% (design review RR-10).
 * Layout G was not taken through the ECO, so the value of the input
   register leaves rests on the comparison of section 3.

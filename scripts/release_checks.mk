@@ -3,7 +3,7 @@
 # Own checks of the release 1.2 layout
 # ============================================================================
 
-.PHONY: check-clocks-release12 margins-release12 hold-buffers-baseline check-lef-pins release-checksums \
+.PHONY: check-clocks-release12 margins-release12 macro-derate-release12 hold-buffers-baseline check-lef-pins release-checksums \
     check-release-checksums
 
 # The layout files judged, 1.2's unless named on the command line
@@ -57,6 +57,31 @@ margins-release12: $(CHECK12_DEF)
 	sed -n '/^hold_buffers: FAIL/p; /^kind /,/^total /p; /^FAIL /p; /^hold_buffers: PASS/p' \
 	    $(CHECK12_DIR)/hold_buffers.log | tee $(CHECK12_DIR)/hold_buffers.rpt; \
 	if [ $$status -ne 0 ]; then [ -s $(CHECK12_DIR)/hold_buffers.rpt ] || tail -20 $(CHECK12_DIR)/hold_buffers.log; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# SRAM timing figures raised
+# ----------------------------------------------------------------------------
+
+# The SRAM views are typical only. This reports the slack with their
+# delays and checks raised by 20%, one corner a session, on sign-off's
+# parasitics. A group that misses is a finding, not a failure; a group
+# without paths fails.
+MACRO_RAISE_PERCENT ?= 20
+CHECK12_SIGNOFF_SPEF ?= $(RELEASE12_VIEWS_SPEF)
+
+macro-derate-release12: $(CHECK12_DEF) $(CHECK12_SIGNOFF_SPEF)/SS.spef
+	@mkdir -p $(CHECK12_DIR)
+	for corner in SS FF; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner MACRO_RAISE_PERCENT=$(MACRO_RAISE_PERCENT) \
+	        LAYOUT_DEF=$(CHECK12_DEF) LAYOUT_SPEF=$(CHECK12_SIGNOFF_SPEF)/$$corner.spef LAYOUT_SDC=constraints/func.sdc \
+	        REPORT_FILE=$(CHECK12_DIR)/macro_derate_$$corner.rpt \
+	        openroad -no_splash -threads $(CHECK12_THREADS) -exit scripts/macro_derate.tcl \
+	        > $(CHECK12_DIR)/macro_derate_$$corner.log 2>&1 \
+	        || { if [ -s $(CHECK12_DIR)/macro_derate_$$corner.rpt ]; then cat $(CHECK12_DIR)/macro_derate_$$corner.rpt; \
+	             else tail -20 $(CHECK12_DIR)/macro_derate_$$corner.log; fi; exit 1; }; \
+	    grep -q '^macro_derate: PASS' $(CHECK12_DIR)/macro_derate_$$corner.rpt || exit 1; \
+	    cat $(CHECK12_DIR)/macro_derate_$$corner.rpt; \
+	done
 
 # Writes the committed baseline from the 1.1 final DEF
 hold-buffers-baseline: $(HOLD_BASELINE_DEF)

@@ -150,8 +150,10 @@ Release 1.2:
   buffers against F's 883 and missed the setup goal, so whether the leaves
   pay for their 0.08 mW of clock power is open (run 14, section 3).
 - The SRAM clock figures rest on typical-only macro views and are
-  estimates. A run with the macro figures raised by 20% (design review
-  RR-10) was not made.
+  estimates. With the SRAM delays and checks raised by 20% (design review
+  RR-10, `make macro-derate-release12`), 1.2 misses hold at FF by 5.9 ps
+  on 45 SRAM input pins of four macros, where 1.1 keeps +2.9 ps. Every
+  other group meets (run 14, section 4.6).
 
 Release 1.1:
 
@@ -265,6 +267,7 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make release12` | release 1.2: the 1.1 netlist laid out with the 1.2 clock, scan and hold scripts of `flow/release12`, its ECO and GDS (`build/layout/payload_verifier_release12.*`); `make release12-place`, `-cts`, `-grt` and `-route` stop earlier |
 | `make release12-views`, `make views` | the 1.2 hand-off views under `build/views_release12`; the LEF and Liberty files are committed under `views/release_1.2/`. `make base-views` and `make eco1-views` build those of 1.0 and 1.1 |
 | `make check-clocks-release12`, `make margins-release12`, `make check-lef-pins` | the 1.2 clock report with its bounds, the hold buffers by kind against 1,500 and beside 1.1's, and the 1.2 LEF's pins against the 1.1 LEF |
+| `make macro-derate-release12` | the 1.2 slack into and out of the SRAMs with their delays and checks raised by 20%, at SS and FF; a group that misses is reported, not failed |
 | `make release-checksums`, `make check-release-checksums` | write and check the checksums of the released 1.0 and 1.1 final DEFs and netlists |
 | `make hold-cause` | run 13: the causes of the hold buffers of the 1.1 layout |
 | `make release12-picture`, `make release12-clock-picture` | `doc/layout_1.2.png` and `doc/clock_tree_1.2.png` |
