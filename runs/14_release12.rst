@@ -296,9 +296,10 @@ The SRAM views are typical only, and the constraints give their delays a
 the final layout on sign-off's parasitics, one corner a session, first as
 constrained and then with the SRAM delays derated to 0.70 early and 1.30
 late and their setup and hold needs raised by 20%. Its worst slacks as
-constrained equal sign-off's. The following table gives the slack of the
-paths into and out of the SRAMs for 1.1 (its final DEF and sign-off
-parasitics, with the same script) and for 1.2 (ps).
+constrained equal sign-off's. It was run on the final DEF and sign-off
+parasitics of the release run (section 6) for 1.2, and on those of the 1.1
+ECO layout for 1.1. The following table gives the slack of the paths into
+and out of the SRAMs with the raised figures (ps).
 
 =====  =========  ================  ===============  ===============
 Check  Corner     Paths             1.1 raised       1.2 raised
