@@ -84,7 +84,9 @@ Reset           Effect
                 are swept (section 11), the block enters resync (section 6.5),
                 the record number restarts at 0 and FILTER.ENABLE is cleared.
                 AXI accesses of core registers during the reset and the sweep
-                are answered with SLVERR.
+                are answered with SLVERR. One accepted in the 3 ``clk`` cycles
+                before ``s_axis_tready`` rises may be answered OKAY, and is
+                then carried out.
 ``axil_rst_n``  The AXI4-Lite slave is reset. Outstanding AXI transactions
                 are dropped with no response. Verification, records, state,
                 counters and the configuration in the ``clk`` domain are not
@@ -110,12 +112,14 @@ AXI ready and valid outputs low, from           3rd ``axil_clk`` edge after ``ax
 AXI ready outputs able to rise, at most         5 ``axil_clk`` cycles after ``axil_rst_n`` rises
 ==============================================  ===========================
 
-No port accepts a transfer at an edge where the logic behind it is in reset.
-A beat accepted before ``s_axis_tready`` falls may be lost without a record. An
+No port accepts a transfer at an edge where the logic behind it is in reset. A
+beat accepted before ``s_axis_tready`` falls may be lost without a record. An
 AXI request that is outstanding in the ``clk`` domain when ``rst_n`` falls is
-answered with SLVERR. A core register read accepted within 3 ``clk`` cycles
-after ``rst_n`` falls may be answered with OKAY or SLVERR. An AXI request
-accepted in the first cycle after either reset ends gets exactly one response.
+answered with SLVERR, unless its ``rvalid`` or ``bvalid`` rises by the 4th
+``clk`` edge after the fall, when it may be answered OKAY. A core register read
+or write accepted within 3 ``clk`` cycles after ``rst_n`` falls may be answered
+with OKAY or SLVERR. An AXI request accepted in the first cycle after either
+reset ends gets exactly one response.
 
 4 Payload stream
 ================
@@ -288,11 +292,11 @@ from stamps. A chunk 0 is called eligible when it is framed and has no MAGIC,
 LENGTH, CONN or SEQ flag.
 
 A segment of a connection that was not seen has every framed chunk in class
-first (code 4), which counts no gap or duplicate, and no OFFSET check. If its chunk 0 is eligible
-and the segment is 64 bytes or more, the segment initializes the state in the
-same order as any other update: E = chunk 0's offset + L, S = sequence number
-+ L, H = R = E, with the base unconfirmed. Otherwise the connection stays not
-seen.
+first (code 4), which counts no gap or duplicate, and no OFFSET check. If its
+chunk 0 is eligible and the segment is 64 bytes or more, the segment
+initializes the state in the same order as any other update: E = chunk 0's
+offset + L, S = sequence number + L, H = R = E, with the base unconfirmed.
+Otherwise the connection stays not seen.
 
 The OFFSET flag is only set on chunks of a connection whose base is
 confirmed, and it is checked against the base that the segment read. The
@@ -314,7 +318,9 @@ ends. After the sweep that follows a core reset, the block is in resync until
 it accepts a segment of 64 bytes or more whose chunk 0 is eligible (section
 6.4). Every segment that fails this test while in resync is discarded: it
 gives no record, counts nothing and makes no state update. Discarded segments
-count in SEGMENTS. STATUS.RESYNC shows the mode. A clear neither enters nor
+count in SEGMENTS. STATUS.RESYNC shows the mode. It reads 0 for a read whose
+AR handshake comes 16 or more ``clk`` cycles after the block accepts the last
+beat of chunk 0 of the segment that ends resync. A clear neither enters nor
 ends resync.
 
 7 Verdict records
@@ -386,7 +392,8 @@ modulo 2^16. The modulo is reached in normal use, since 65,536 clean 64-byte
 chunks pass in about 131 us, so exact counts come from RECORDS. A read of
 RECORDS counts every record whose last beat was accepted 16 or more ``clk``
 cycles before its AR handshake, and no record whose last beat was accepted
-after ``rvalid`` rose. Where the stream has been idle for 16 cycles and
+after ``rvalid`` rose. A read of SEGMENTS follows the same rule for the last
+beats of segments. Where the stream has been idle for 16 cycles and
 ``evt_valid`` is low at two reads of RECORDS, the difference of the two reads
 (modulo 2^32), less the records sent between them, is the number of records
 dropped between them.
@@ -505,25 +512,27 @@ ignored (section 11), but once CONTROL.CLEAR reads 0 it starts another clear.
 
 The slave accepts one read and one write at a time. The address and data of a
 write may arrive in either order. A read and a write in progress together are
-independent. A read of CONTROL during a write to it may return either value,
-and section 7.3 gives the value that a read of FILTER returns around a write. The following table lists the responses.
+independent. A read of CONTROL or STATUS during a write to CONTROL may return
+either value, and section 7.3 gives the value that a read of FILTER returns
+around a write. The following table lists the responses.
 
 =========================================================  =================
 Access                                                     Response
 =========================================================  =================
 ID, at any time                                            OKAY
 core register, in core reset or its sweep                  SLVERR
-counter, accepted after a CLEAR write's response, until
-CONTROL.CLEAR reads 0                                      SLVERR
+counter read or write, accepted after a CLEAR write's
+response, until CONTROL.CLEAR reads 0                      SLVERR
 core register, outstanding when ``rst_n`` falls            SLVERR
 any other mapped access                                    OKAY
 =========================================================  =================
 
 ``rdata`` is 0 with SLVERR and DECERR. A CLEAR write's response is its B
-handshake. A counter read accepted before a CLEAR write's response may return
-its count or SLVERR. A CLEAR written during a core reset or its sweep gets SLVERR and is
-not carried out. A CLEAR write whose handshakes were complete when
-``axil_rst_n`` fell may or may not be carried out.
+handshake. A counter read or write accepted before a CLEAR write's response may
+be answered with SLVERR, and a read answered OKAY returns its count, counted
+from the clear once the clear has ended. A CLEAR written during a core reset or
+its sweep gets SLVERR and is not carried out. A CLEAR write whose handshakes
+were complete when ``axil_rst_n`` fell may or may not be carried out.
 
 10 Flow control and throughput
 ==============================
@@ -553,17 +562,22 @@ into every counter. It takes 256 cycles and follows every core reset.
 Writing 1 to CONTROL.CLEAR starts a clear. The clear is taken at the next
 segment boundary: ``s_axis_tready`` falls after the current segment's last beat
 (at once if no segment is in progress), and no beat of a new segment is
-accepted more than 8 ``clk`` cycles after the CLEAR write's response. The block then waits until every
-record, state update and counter update of the segments already accepted has
-been completed, sweeps, and raises ``s_axis_tready`` again. Every record of a
-segment accepted before the clear is delivered, unless the filter drops it
-(section 7.3). A clear leaves FILTER.ENABLE as it is. A CLEAR written while a
-clear is pending or running (while CONTROL.CLEAR reads 1) is ignored.
+accepted more than 8 ``clk`` cycles after the CLEAR write's response. The clear
+can end before its B handshake when ``bready`` is held low. The block then
+waits until every record, state update and counter update of the segments
+already accepted has been completed, sweeps, and raises ``s_axis_tready``
+again. Every record of a segment accepted before the clear is delivered, unless
+the filter drops it (section 7.3). A clear leaves FILTER.ENABLE as it is. A
+CLEAR written while a clear is pending or running (while CONTROL.CLEAR reads 1)
+is ignored.
 
 The clear ends at most 322 ``clk`` cycles after the later of the CLEAR write's
-B handshake and the acceptance of the last beat before the clear is taken.
-CONTROL.CLEAR then reads 0, and ``s_axis_tready`` is high again unless the
-event queue holds it low. A read of CONTROL whose AR handshake comes at or
+B handshake and the acceptance of the last beat before the clear is taken. At
+that edge ``s_axis_tready`` is high again unless the event queue holds it low.
+An AXI request whose AR handshake, or later AW and W handshake, comes in the 3
+``clk`` cycles before that edge already sees the clear finished: CONTROL.CLEAR
+and STATUS.CLEARING read 0, a counter access is answered OKAY, and a CLEAR
+write starts another clear. A read of CONTROL whose AR handshake comes at or
 after that edge returns 0, and its response is valid two ``axil_clk`` cycles
 after the AR handshake. The bound is made up as the following table shows.
 
@@ -578,10 +592,10 @@ sweep                                                              256
 total                                                              322
 =================================================================  ==============
 
-With no segment to finish, the clear ends within 260 cycles of the B
-handshake. The write reaches the ``clk`` domain 3 cycles before that
-handshake, the input is given 5 cycles to stop, the sweep takes 256 and the
-ready register 1. A counter read accepted before the CLEAR write can still be in flight and hold
+With no segment to finish, the clear ends within 260 cycles of the B handshake.
+The write reaches the ``clk`` domain 3 cycles before that handshake, the input
+is given 5 cycles to stop, the sweep takes 256 and the ready register 1. A
+counter read accepted before the CLEAR write can still be in flight and hold
 the sweep back by 1 cycle. Only one read is outstanding at a time, and no
 counter read starts once the clear is pending.
 

@@ -160,7 +160,7 @@ names = [
     "s_axil_wstrb[2]",
     "s_axil_wstrb[3]",
 ]
-reason = "the register map ignores byte address bits 1:0, and CONTROL, the only writable register, takes bit 0 under wstrb[0] alone"
+reason = "the register map ignores byte address bits 1:0, and CONTROL and FILTER, the only writable registers, take bit 0 under wstrb[0] alone"
 
 
 # ----------------------------------------------------------------------------

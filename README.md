@@ -89,10 +89,10 @@ figures that differ from 1.0's, from that release run at commit `2bc7c76`.
 | Instances outside the approved list; SLVT share | 0; <= 25% | 0; 4.1% | `scripts/check_cells.tcl`, `scripts/slvt_share.tcl` on the ECO DEF |
 
 The other rows of the 1.0 table below hold at 1.1 in the same release run:
-throughput 256 Gb/s, verdict latency 10 cycles at most, the outline, DRC,
-LVS, routing, IR drop (1.46% VDD, 1.68% VSS, estimates), mutants (29 of 30
-and 19 of 20) and coverage (99.79% lines, 99.11% branches) on the 1.1
-sources.
+throughput 256 Gb/s, verdict latency 10 cycles at most at `XBAR_BYTES = 32`
+(2 cycles more at 16), the outline, DRC, LVS, routing, IR drop (1.46% VDD,
+1.68% VSS, estimates), mutants (29 of 30 and 19 of 20) and coverage (99.79%
+lines, 99.11% branches) on the 1.1 sources.
 
 **Release 1.0 is commit `b68353d`.** A fresh clone of that commit beside
 the locked limits, with an empty home folder and an empty build folder, ran
@@ -118,7 +118,7 @@ release run, the rows of the project's own checks from its `make signoff`.
 | SLVT share of instances | <= 25% | 4.1% | `scripts/slvt_share.tcl` on the final DEF |
 | Throughput | 256 Gb/s | 256 Gb/s | bench `FIGURE throughput_gbps` |
 | Back-to-back segments of one connection | no stall | no stall | bench runs `ordering`, `workload`, `model_cases` |
-| Verdict latency, uncontended | <= 16 cycles | 9 cycles (10 at most) | bench `FIGURE verdict_latency_cycles` |
+| Verdict latency, uncontended | <= 16 cycles | 9 cycles (10 at most) at `XBAR_BYTES = 32`, 2 cycles more at 16 | bench `FIGURE verdict_latency_cycles` |
 | Static IR drop per rail | <= 2% | 1.46% VDD, 1.68% VSS (estimate, typical-only SRAM models) | sign-off `ir` |
 | Power at 1.0 GHz on the workload | | 60.1 mW, 48.4 mW of it in SRAMs (estimate) | sign-off `power` |
 | DRC, LVS, routing | clean | clean | sign-off `drc`, `lvs`, `routing` |
