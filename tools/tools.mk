@@ -53,6 +53,12 @@ define layout_netlist
 	$(LAYPNR) -exit $(2).tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 endef
 
+# layout_abstract ODB LEF: the abstract of a layout database
+define layout_abstract
+	echo 'read_db $(1); write_abstract_lef -bloat_occupied_layers $(2)' > $(2).tcl
+	$(LAYPNR) -exit $(2).tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
