@@ -17,6 +17,7 @@ SHELL := /bin/bash
 .PHONY: release12 release12-place release12-cts release12-grt release12-route release12-views release12-view-reference
 .PHONY: release12-check-lef release12-check-model release12-equivalence release12-floorplan release12-picture
 .PHONY: release12-signoff signoff-all release12-clock-picture
+.PHONY: release12-check-cells-placed release12-slvt-placed release12-floorplan-placed release12-pins-placed release12-equivalence-placed release12-early
 .PHONY: all cells synth floorplan place cts grt route eco eco-trial eco1 eco1-source eco1-synth eco1-equivalence eco1-clocks eco1-floorplan eco1-signoff eco1-views eco1-view-reference eco1-check-lef eco1-check-model final views base-views view-reference check-lef check-model picture eco1-picture signoff check-clocks equivalence equivalence-placed early check-floorplan check-cells slvt-share margins FORCE
 all: place
 
@@ -597,7 +598,29 @@ $(BUILD)/layout/release12_route.def: $(RELEASE12_LAYOUT_DIR)/5_3_fillcell.odb
 	@mkdir -p $(dir $@)
 	$(call layout_def,$(abspath $<),$(abspath $@))
 
-release12-place: $(RELEASE12_LAYOUT_DIR)/3_place.odb
+RELEASE12_FLOORPLAN_DEF = $(BUILD)/layout/release12_floorplan.def
+RELEASE12_PLACE_DEF     = $(BUILD)/layout/release12_place.def
+RELEASE12_PLACE_NETLIST = $(BUILD)/layout/release12_place.v
+
+$(RELEASE12_FLOORPLAN_DEF): $(RELEASE12_LAYOUT_DIR)/2_floorplan.odb
+	@mkdir -p $(dir $@)
+	$(call layout_def,$(abspath $<),$(abspath $@))
+
+$(RELEASE12_PLACE_DEF): $(RELEASE12_LAYOUT_DIR)/3_place.odb
+	@mkdir -p $(dir $@)
+	$(call layout_def,$(abspath $<),$(abspath $@))
+
+$(RELEASE12_PLACE_NETLIST): $(RELEASE12_LAYOUT_DIR)/3_place.odb
+	@mkdir -p $(dir $@)
+	$(call layout_netlist,$(abspath $<),$(abspath $@))
+
+RELEASE12_PLACE_LEF = $(BUILD)/layout/release12_place.lef
+
+$(RELEASE12_PLACE_LEF): $(RELEASE12_LAYOUT_DIR)/3_place.odb
+	@mkdir -p $(dir $@)
+	$(call layout_abstract,$(abspath $<),$(abspath $@))
+
+release12-place: $(RELEASE12_LAYOUT_DIR)/3_place.odb $(RELEASE12_FLOORPLAN_DEF) $(RELEASE12_PLACE_DEF)
 release12-cts: $(RELEASE12_LAYOUT_DIR)/4_cts.odb
 release12-grt: $(RELEASE12_LAYOUT_DIR)/5_1_grt.odb
 release12-route: $(BUILD)/layout/release12_route.def
@@ -688,8 +711,36 @@ release12-equivalence: private EQ_DIR := $(abspath $(BUILD))/equivalence_release
 release12-equivalence: $(RELEASE12_NETLIST) $(ECO1_SYNTH_NETLIST)
 	$(call equivalence_run,$(abspath $(RELEASE12_NETLIST)))
 
+release12-floorplan: private CHECK_FLOW_CONFIG := $(RELEASE12_CONFIG)
 release12-floorplan: $(RELEASE12_DEF)
 	CHECK_STAGE=placed LAYOUT_DEF=$(RELEASE12_DEF) $(CHECK_LAYOUT)
+
+# Landing checks of the 1.2 placement
+release12-check-cells-placed: $(RELEASE12_PLACE_DEF) $(APPROVED_LIST)
+	tclsh scripts/check_cells.tcl $(APPROVED_LIST) $(RELEASE12_PLACE_DEF)
+
+release12-slvt-placed: $(RELEASE12_PLACE_DEF)
+	tclsh scripts/slvt_share.tcl $(RELEASE12_PLACE_DEF)
+
+release12-floorplan-placed: private CHECK_FLOW_CONFIG := $(RELEASE12_CONFIG)
+release12-floorplan-placed: $(RELEASE12_FLOORPLAN_DEF) $(RELEASE12_PLACE_DEF)
+	CHECK_STAGE=floorplan LAYOUT_DEF=$(RELEASE12_FLOORPLAN_DEF) $(CHECK_LAYOUT)
+	CHECK_STAGE=placed LAYOUT_DEF=$(RELEASE12_PLACE_DEF) $(CHECK_LAYOUT)
+
+# The pins are placed with the layout, so the placement must already give
+# the committed 1.1 abstract's pins, pin order and outline.
+release12-pins-placed: $(RELEASE12_PLACE_LEF)
+	python3 scripts/compare_lef_pins.py --placed views/release_1.1/payload_verifier.lef $(RELEASE12_PLACE_LEF)
+
+release12-equivalence-placed: private RTL_FILES := $(ECO1_RTL_FILES)
+release12-equivalence-placed: private SYNTH_DIR := $(ECO1_SYNTH_DIR)
+release12-equivalence-placed: private EQ_DIR := $(abspath $(BUILD))/equivalence_release12_placed
+release12-equivalence-placed: $(RELEASE12_PLACE_NETLIST) $(ECO1_SYNTH_NETLIST)
+	$(call equivalence_run,$(abspath $(RELEASE12_PLACE_NETLIST)))
+
+release12-early: $(RELEASE12_PLACE_DEF) | $(STAMPS)/eco1_source.stamp
+	signoff run signoff/payload_verifier_release12.toml -j $(THREADS) -D build=$(abspath $(BUILD)) \
+	    --early $(RELEASE12_PLACE_DEF) --out $(BUILD)/signoff/release12_early
 
 release12-picture: $(RELEASE12_DEF)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(RELEASE12_DEF) IMAGE_FILE=doc/layout_1.2.png \
@@ -747,7 +798,8 @@ check-cells: $(PLACE_DEF) $(APPROVED_LIST)
 slvt-share: $(PLACE_DEF)
 	tclsh scripts/slvt_share.tcl $(PLACE_DEF)
 
-CHECK_LAYOUT = FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl
+CHECK_FLOW_CONFIG = flow/config.mk
+CHECK_LAYOUT      = FLOW_CONFIG=$(CHECK_FLOW_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(FLOORPLAN_DEF) $(PLACE_DEF)
 	CHECK_STAGE=floorplan LAYOUT_DEF=$(FLOORPLAN_DEF) $(CHECK_LAYOUT)

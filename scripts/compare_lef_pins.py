@@ -105,7 +105,7 @@ def shapes(pin):
     return sorted(sorted(port) for port in pin["ports"])
 
 
-def compare(old, new):
+def compare(old, new, fields=("direction", "use")):
     differences = []
     if old["macros"] != new["macros"]:
         differences.append(f"macro {old['macros'][0]} against {new['macros'][0]}")
@@ -129,7 +129,7 @@ def compare(old, new):
 
     for name in common_old:
         before, after = old["pins"][name], new["pins"][name]
-        for field in ("direction", "use"):
+        for field in fields:
             if before[field] != after[field]:
                 differences.append(f"pin {name} {field.upper()} {before[field]} against {after[field]}")
         if shapes(before) != shapes(after):
@@ -149,11 +149,17 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the pins and outline of two LEF abstracts.")
     parser.add_argument("old")
     parser.add_argument("new")
+    parser.add_argument("--placed", action="store_true",
+                        help="the new abstract is of a placed layout: pin USE is not compared")
     args = parser.parse_args()
 
     old = read_abstract(args.old)
     new = read_abstract(args.new)
-    differences = compare(old, new)
+
+    # The clock nets are marked as clocks by the clock tree stage, so a
+    # placed layout gives its clock pins USE SIGNAL.
+    fields = ("direction",) if args.placed else ("direction", "use")
+    differences = compare(old, new, fields)
     print(f"{args.old}: {len(old['order'])} pins; {args.new}: {len(new['order'])} pins")
     for line in differences[:SHOWN]:
         print(f"FAIL {line}")
@@ -162,7 +168,7 @@ def main():
     if differences:
         print(f"compare_lef_pins: FAIL, {len(differences)} difference{'s' if len(differences) > 1 else ''}")
         return 1
-    print("compare_lef_pins: PASS, pins, pin order, SIZE and ORIGIN equal")
+    print("compare_lef_pins: PASS, pins, pin order, SIZE and ORIGIN equal" + (", USE not compared" if args.placed else ""))
     return 0
 
 
