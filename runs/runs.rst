@@ -31,6 +31,7 @@ Run  Stage reached        WNS        TNS    Hold WNS   Overflow  DRC    Area    
 12   ECO 1.1, release     +34.0 ps   0      +3.6 ps    --        0      --          50%
 13   hold causes of 1.1   --         --     --         --        --     --          --
 14   GDS, release 1.2     +33.0 ps   0      +2.5 ps    0         0      14,557 um2  49%
+15   placement, CI        --         --     --         --        --     14,479 um2  48%
 ===  ===================  =========  =====  =========  ========  =====  ==========  ===========
 
 Run 01 is the flow through placement with ideal clocks, before any hold
@@ -62,4 +63,7 @@ causes. Run 14 is release 1.2, a new layout of the 1.1 function under the
 1.2 is commit 4d4b118, where ``make signoff RELEASE=1`` in a fresh clone
 beside the locked limits rebuilt 1.0 and 1.1 to their checksums and passed
 the 1.2 configuration with the release bars, and every own check, in 167
-minutes.
+minutes. Run 15 moves the landing checks onto the delivered configuration: the
+1.2 function checks, the 1.1 netlist placed by the 1.2 flow with its
+checks, and the 1.0 steps beside them, 18 of 18 in 39 minutes. Its area is
+the placement's design area.

@@ -155,6 +155,14 @@ Release 1.2:
   on 45 SRAM input pins of four macros, where 1.1 keeps +2.9 ps. Every
   other group meets (run 14, section 4.6).
 
+- The landing checks take 39 minutes against the aim of 20, led by the
+  1.2 function check and its bench builds (section "Landing checks"). In
+  that check the mutant `pattern_checker.sv:360` survives (18 of 20 in the
+  control set), where the release run set it aside (19 of 20). It is proved
+  equivalent by `make prove-pattern-mutant` (release 1.1 below).
+- The placed pins are compared with the 1.1 abstract without USE, which the
+  clock tree stage sets, so a pin's USE is held only by `make signoff`.
+
 Release 1.1:
 
 - Commits after `2bc7c76` change the benches (the carriage return fix and
@@ -257,14 +265,15 @@ and the synthesis, layout, simulation and equivalence tools named in
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the ECO configuration's lock, design and bench checks on the 1.1 sources, the CRC and pattern checker mutant proofs, the flow through placement with its own checks, equivalence of the placed netlist, and the early sign-off; ends with `ci: N passed, N failed` |
+| `make ci` | the test command (section "Landing checks" below); ends with `ci: N passed, N failed` |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make final` | clock trees, routing, ECO stage, GDS |
 | `make margins` | endpoints near their setup and hold limits from the sign-off run, and the hold buffers by path kind |
 | `make eco-trial` | the ECO stage on a copy of the routed layout with planted setup and hold misses, timed by sign-off |
 | `make signoff` | release 1.2: rebuilds 1.0 and the 1.1 ECO and compares their final DEFs and netlists with `views/release_checksums.sha256`, then the 1.2 layout and views, the 1.2 configuration's sign-off run and its own checks (pin comparison with the 1.1 LEF, abstract and timing model checks, approved cells, SLVT share, floorplan, clock report with the 1.2 bounds, hold buffers against 1,500, equivalence, scan shift simulation, four-state reset check); with `RELEASE=1` the sign-off run holds the release bars, which makes it the release run |
 | `make signoff-all` | the sign-off runs and own checks of all three configurations: 1.0 (with its ECO trial, checks and proofs), the 1.1 ECO, then 1.2 |
-| `make release12` | release 1.2: the 1.1 netlist laid out with the 1.2 clock, scan and hold scripts of `flow/release12`, its ECO and GDS (`build/layout/payload_verifier_release12.*`); `make release12-place`, `-cts`, `-grt` and `-route` stop earlier |
+| `make release12` | release 1.2: the 1.1 netlist laid out with the 1.2 clock, scan and hold scripts of `flow/release12`, its ECO and GDS (`build/layout/payload_verifier_release12.*`); `make release12-place` (which also writes the floorplan and placement DEFs and the placement's abstract), `-cts`, `-grt` and `-route` stop earlier |
+| `make release12-check-cells-placed`, `-slvt-placed`, `-floorplan-placed`, `-pins-placed`, `-equivalence-placed`, `make release12-early` | the landing checks of the 1.2 placement: approved cells, SLVT share, floorplan and scan targets with the 1.2 flow settings, pins, pin order and outline against the committed 1.1 LEF (USE aside, since the clock nets are marked only by the clock tree stage), equivalence with the 1.1 RTL, and `signoff run --early` with the 1.2 configuration |
 | `make release12-views`, `make views` | the 1.2 hand-off views under `build/views_release12`; the LEF and Liberty files are committed under `views/release_1.2/`. `make base-views` and `make eco1-views` build those of 1.0 and 1.1 |
 | `make check-clocks-release12`, `make margins-release12`, `make check-lef-pins` | the 1.2 clock report with its bounds, the hold buffers by kind against 1,500 and beside 1.1's, and the 1.2 LEF's pins against the 1.1 LEF |
 | `make macro-derate-release12` | the 1.2 slack into and out of the SRAMs with their delays and checks raised by 20%, at SS and FF; a group that misses is reported, not failed |
@@ -282,6 +291,33 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make model` | the Murphi models (needs the `rumur` package; not in CI) |
 | `make prove-crc-mutant` | the equivalence proof of the surviving CRC mutant (Yosys, SymbiYosys, ABC; about a minute); `make prove-crc-mutant-bad` shows it failing on a mutant that is not equivalent |
 | `make prove-pattern-mutant` | the equivalence proof of the pattern checker survivor (about four minutes); `make prove-pattern-mutant-bad` shows it failing on a variant that is not equivalent (about eight minutes) |
+
+### Landing checks
+
+`make ci` writes the 1.1 sources and then runs three lanes side by side.
+Each step prints its time, and a step that fails does not stop its lane.
+The following table lists the lanes.
+
+| Lane | Steps, in order |
+|---|---|
+| 1.2 function | `signoff run signoff/payload_verifier_release12.toml --only lock,design,bench,mutants,coverage` on the 1.1 sources |
+| 1.0 function | the same checks with `signoff/payload_verifier.toml` on the 1.0 sources, then `make prove-crc-mutant` and `make prove-pattern-mutant` |
+| layouts | `make release12-place` (synthesis of the 1.1 sources, then floorplan and placement with the 1.2 flow) with the six 1.2 landing checks above, then `make place` with `check-cells`, `slvt-share`, `check-floorplan`, `equivalence-placed` and `early` |
+
+The 1.1 configuration (`signoff/payload_verifier_eco1.toml`) is not run
+on its own, because the 1.2 configuration runs the same sources and bench.
+
+In run 15 (`runs/15_landing_checks.rst`), `.ci/run` in a fresh clone of
+commit `e7a5c32` with an empty home folder passed 18 of 18 steps in 39
+minutes (2,353 s). The 1.2 function lane took 2,351 s, the 1.0 lane 1,066 s
+and the layouts lane 434 s. This misses the aim of 20 minutes, and the step
+that the aim cannot hold is the 1.2 function check, at 39 minutes. Its three
+builds of the bench (bench, coverage and mutants, side by side) take about
+36 minutes each, because the two-state simulator inlines every task into the
+bench's main process, which becomes one C++ function of about 113,000 lines.
+A bench with one process per test built in under 2 minutes with the same
+output in every run, but the bench and its patch are locked files, so it was
+not kept. The 1.0 steps run beside that step and add no time.
 
 `build/` is the build folder. Every stage is redone when the content of its
 inputs changes. A copy of the checkout with its build folder, elsewhere or
